@@ -1,0 +1,24 @@
+// Behavioural model of the kit's 128x64 single-port memory.
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [128];
+
+  // A write cycle also reads, and returns the word as it was before the write.
+  always_ff @(posedge clk) begin
+    if (ce_in)
+      rd_out <= memory[addr_in];
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+endmodule

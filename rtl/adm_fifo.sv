@@ -1,0 +1,73 @@
+// Small in-order queue with clock-gated entries.
+module adm_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH      = 6,
+  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+  input  logic                  push,
+  input  logic [WIDTH-1:0]      push_data,
+  input  logic                  pop,
+  output logic [WIDTH-1:0]      head_data,
+  output logic                  empty,
+  output logic [COUNT_BITS-1:0] count
+);
+
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(DEPTH - 1);
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [COUNT_BITS-1:0]   count_next;
+
+  assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+
+  // POINTERS AND COUNT
+  // The empty flag is a register of its own because it selects the head in front of late logic.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      empty <= 1'b1;
+    end else begin
+      if (push)
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
+      if (pop)
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+      count <= count_next;
+      empty <= (count_next == '0);
+    end
+  end
+
+  // ENTRIES
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             write_enable;
+    logic             entry_clk;
+    logic [WIDTH-1:0] stored;
+
+    assign write_enable = push && (write_pointer == POINTER_BITS'(i));
+
+    adm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      stored <= push_data;
+
+    assign entry[i] = stored;
+  end
+
+  assign head_data = entry[read_pointer];
+
+  // CHECKS
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+
+endmodule

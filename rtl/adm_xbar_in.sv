@@ -1,0 +1,90 @@
+// Inbound crossbar port with its input queue and credit return.
+module adm_xbar_in #(
+  parameter int WIDTH           = 27,
+  parameter int DEPTH           = 6,
+  parameter bit OUTPUT_REGISTER = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_credit,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head_data,
+  input  logic             pop
+);
+
+  logic             valid_pin;
+  logic [WIDTH-1:0] data_pin;
+  logic             queue_push;
+  logic [WIDTH-1:0] queue_head;
+  logic             queue_empty;
+  logic             queue_valid;
+  logic [WIDTH-1:0] queue_data;
+  logic             queue_pop;
+
+  // INPUT PIN REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid_pin <= 1'b0;
+    else
+      valid_pin <= in_valid;
+  end
+
+  always_ff @(posedge clk)
+    data_pin <= in_data;
+
+  // QUEUE WITH BYPASS
+  assign queue_valid = valid_pin || !queue_empty;
+  assign queue_data = queue_empty ? data_pin : queue_head;
+  assign queue_push = valid_pin && !(queue_empty && queue_pop);
+
+  adm_fifo #(
+    .WIDTH (WIDTH),
+    .DEPTH (DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .push      (queue_push),
+    .push_data (data_pin),
+    .pop       (queue_pop && !queue_empty),
+    .head_data (queue_head),
+    .empty     (queue_empty),
+    .count     ()
+  );
+
+  // HEAD, DIRECT OR FROM A REGISTER
+  if (OUTPUT_REGISTER) begin : g_output_register
+    assign queue_pop = queue_valid && (!head_valid || pop);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        head_valid <= 1'b0;
+      else
+        head_valid <= queue_pop || (head_valid && !pop);
+    end
+
+    always_ff @(posedge clk) begin
+      if (queue_pop)
+        head_data <= queue_data;
+    end
+  end else begin : g_direct
+    assign queue_pop = pop;
+    assign head_valid = queue_valid;
+    assign head_data = queue_data;
+  end
+
+  // CREDIT RETURN
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      in_credit <= 1'b0;
+    else
+      in_credit <= queue_pop;
+  end
+
+  // CHECKS
+  pop_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+
+endmodule

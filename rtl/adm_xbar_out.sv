@@ -1,0 +1,51 @@
+// Outbound crossbar port with its pin registers and credit counter.
+module adm_xbar_out #(
+  parameter int WIDTH   = 24,
+  parameter int CREDITS = 6
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             send,
+  input  logic [2:0]       send_dst,
+  input  logic [WIDTH-1:0] send_data,
+  output logic             can_send,
+  output logic             out_valid,
+  output logic [2:0]       out_dst,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_credit
+);
+
+  localparam int COUNT_BITS = $clog2(CREDITS + 1);
+
+  logic                  credit_pin;
+  logic [COUNT_BITS-1:0] credit_count;
+
+  // A returned credit can be spent in the cycle it leaves the pin register.
+  assign can_send = (credit_count != '0) || credit_pin;
+
+  // CREDIT COUNTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      credit_pin <= 1'b0;
+      credit_count <= COUNT_BITS'(CREDITS);
+    end else begin
+      out_valid <= send;
+      credit_pin <= out_credit;
+      credit_count <= credit_count + COUNT_BITS'(credit_pin) - COUNT_BITS'(send);
+    end
+  end
+
+  // OUTPUT PIN REGISTERS
+  always_ff @(posedge clk) begin
+    if (send) begin
+      out_dst <= send_dst;
+      out_data <= send_data;
+    end
+  end
+
+  // CHECKS
+  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> can_send);
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= COUNT_BITS'(CREDITS));
+
+endmodule
