@@ -1,0 +1,488 @@
+Creedite-ADM plan
+=================
+
+Creedite-ADM is the buffer admission arbiter of the eight-pipeline switch.
+For every cell it asks two views whether the cell may take buffer space: the ingress view of the pipeline where the cell arrives and the egress view of the pipeline where it will leave.
+A cell is accepted only when both accept it, and a 48-bit release later credits both views when the cell departs.
+The block is built in ASAP7 at an 800 MHz core clock, with full scan on four staggered shift clocks.
+
+This plan is the specification together with its floorplan and clocking.
+What is seen at the ports, with every format and rule, is in *Creedite-ADM interface*, and this plan does not repeat it.
+
+Levels
+------
+
+==========  ==========  ==================================  ========================================================
+level       module      instances                           contents
+==========  ==========  ==================================  ========================================================
+partition   adm_pipe    ``u_pipe0`` to ``u_pipe7``          intake, ingress view, tracker, configuration, release, egress view, crossbar ports, pool totals
+top         adm_top     one                                 exchange crossbar, pool sum, through bus, test clock controller, reset pipeline
+==========  ==========  ==================================  ========================================================
+
+The partition is hardened once and placed eight times.
+The top sees it through its LEF and Liberty views.
+
+Block diagram
+-------------
+
+Each partition is a loop around its tracker.
+
+* The descriptor intake takes a 64-bit descriptor per cycle, counts it against the tracker, and issues it to the ingress view. Configuration descriptors go to the configuration unit, and an ingress threshold write goes through the ingress view in the descriptor's own slot.
+* The ingress view reads the threshold word and the counter word of entry ``{port, pg}``, classifies the cell, charges it, and returns the class to the tracker three cycles after the lookup.
+* The tracker sends each cell that passed as a reservation on the request plane, collects the answers, and retires the entries in order into the verdict port. A rejected reservation sends a rollback to the ingress view at retirement.
+* The request input queue feeds reservations from all sources, this pipeline included, to the egress view, which answers on the answer plane.
+* The release unit splits each release into a local egress credit and an ingress credit on the credit plane, which the credit input queue of the source pipeline feeds to its ingress view.
+* The two views keep shared totals, which leave on ``occ_out``. The sums come back on ``occ_in``.
+
+The top holds the three crossbar planes at the middle of the spine, the pool sum beside them, the test clock controller with its 36 stagger gates, the reset pipeline, and the two register stages of the through bus, which has no other connection to the design.
+
+Flow of a cell
+--------------
+
+The table follows one cell from its descriptor transfer at the partition pin (cycle 0) to its verdict, without contention.
+The destination may be the same pipeline, and the path is the same.
+
+=====  ====================  ================================================================
+cycle  where                 what happens
+=====  ====================  ================================================================
+0      source pin            descriptor transfer
+1      intake, ingress view  issue, tracker entry written, lookup taken (``a``), macro reads start
+2      ingress view          threshold and counter words read, bypass select
+3      ingress view          decide and charge (three-input add)
+4      view and tracker      class returned, counter written, reservation sent
+5      source pin            ``req_out_valid``
+6      top                   source FIFO, arbiter grant
+7      destination pin       ``req_in_valid``
+8      egress view           lookup taken from the input queue
+9, 10  egress view           read, bypass, decide and charge
+11     egress view           answer out of the view
+12     destination pin       ``ans_out_valid``
+13     top                   answer lane register
+14     source pin            ``ans_in_valid``
+15     tracker               answer registered at the pin
+16     tracker               entry complete, retirement
+17     source pin            ``verdict_valid``
+=====  ====================  ================================================================
+
+The reservation round trip, from the request at the source pin (cycle 5) to the answer in the tracker (cycle 16), is 11 cycles against the 15 allowed without contention.
+A dropped cell retires in cycle 5 and shows its verdict in cycle 6.
+
+Sizes and margins
+-----------------
+
+Instances and macros
+~~~~~~~~~~~~~~~~~~~~
+
+==========  ==========  =========  =====================================================
+level       instances   macros     basis
+==========  ==========  =========  =====================================================
+partition   25,000      10         estimate, redone from the first complete synthesis
+top         15,000      0          crossbar planes, pool sum, through bus, controller
+all         215,000     80         eight partitions and the top
+==========  ==========  =========  =====================================================
+
+The credit queues are the largest storage of a partition, at about 100 cells for each slot of 16 in each of the eight queues.
+The first synthesis of the partition gave 42,417 instances and 8,310 flops, and a first placement at 54% needed an outline of 116 by 130 um.
+The queue depth is therefore taken from the throughput runs at 8 and 16 slots, and the outline below is redone from the synthesis that follows.
+
+Macros of one partition, from the kit's LEF:
+
+====================  ===================  =====  ==============  ===========
+macro                 use                  count  size (um)       area (um2)
+====================  ===================  =====  ==============  ===========
+fakeregfile_32x46     ingress counters     4      6.08 x 16.80    408.6
+fakeregfile_64x64     egress counters      4      8.36 x 28.00    936.3
+fakeram7_128x64       ingress thresholds   1      16.72 x 21.60   361.2
+fakeram7_256x32       egress thresholds    1      8.36 x 42.00    351.1
+total                                      10                     2,057.2
+====================  ===================  =====  ==============  ===========
+
+Outline
+~~~~~~~
+
+At 0.13 um2 a cell, a partition holds 3,250 um2 of cells and 2,057 um2 of macros.
+At 54% utilization that needs 9,828 um2, and we take 78 by 130 um (10,140 um2), which leaves room for the macro halos.
+The egress counter column is 4 x 28.0 = 112 um high, and the ingress counters with the egress threshold macro are 4 x 16.8 + 42.0 = 109.2 um, both within the 130 um height.
+
+======================  =====================================================  ===========
+dimension               derivation                                             um
+======================  =====================================================  ===========
+die width               4 partitions x 78 + 3 channels x 12 + 2 edges x 12     372 of 380
+die height              2 rows x 130 + spine 12                                272 of 288
+aspect                  380 / 288                                              1.32
+channels                between partitions, and the west and east columns      12
+======================  =====================================================  ===========
+
+The die is 109,440 um2. The margin of 4 um at the west and east and 8 um at the north and south holds the core ring.
+
+Pins against tracks
+~~~~~~~~~~~~~~~~~~~
+
+A partition has 440 signal pins, all on its spine edge on M5.
+
+==============================  =====
+ports                           pins
+==============================  =====
+clocks, reset, strap, test      10
+scan chain ends                 32
+descriptor link                 66
+verdict link                    18
+release link                    50
+request plane out and in        58
+answer plane out and in         75
+credit plane out and in         45
+pool totals out and in          86
+total                           440
+==============================  =====
+
+M5 runs vertically at a 48 nm pitch, so the 78 um spine edge has 1,625 tracks.
+With one free track beside each pin the pins take 880 of them (54%).
+At the top the north edge carries the descriptor and verdict links (672 pins) and the south edge the release link (400 pins), with the chain ends split between them.
+The 380 um edges have 5,937 M7 tracks each, and the west and east edges carry the 512 bits of the through bus on 4,500 M6 tracks each.
+
+Tracker depth
+~~~~~~~~~~~~~
+
+An entry is counted from the descriptor transfer and freed in its retirement cycle, and ``desc_ready`` follows one cycle later.
+
+========  ===================================================
+cycle     step of the tracker loop
+========  ===================================================
+0         descriptor transfer, entry counted
+16        retirement (see `Flow of a cell`_)
+16        count lowered, ``desc_ready`` computed from it
+17        ``desc_ready`` high, a new transfer takes the entry
+========  ===================================================
+
+The loop is 17 cycles without contention, so 17 entries sustain one descriptor a cycle and ``TRACKER_DEPTH`` = 20 leaves three for crossbar contention.
+Each register added to the loop costs one entry.
+The depth at 16 would give 16/17 = 941 milli at best.
+The floor is the smallest depth at which the throughput run holds 1000 milli with contention, and between the floor and 32 the depth is set at the first complete synthesis to come nearest the size estimate.
+
+Crossbar queues
+~~~~~~~~~~~~~~~
+
+Each credit loop of the request and credit planes is 4 cycles, and every queue on them is 6 deep, two more than its loop (see `Crossbar credit loops`_).
+A source can therefore send one message a cycle to one destination, and the two spare slots cover a grant lost to arbitration.
+Answers are never held, because the tracker entry that takes an answer always exists.
+Credits drain regardless of the other planes, and requests depend only on answers, so no cycle of waits can form.
+
+The planes have one FIFO per source, so a request waiting for a busy destination holds the requests behind it.
+Per-destination queues at each source would cost about 18,000 flops at the top, and we keep one FIFO and measure the blocking in its own bench run.
+
+Credit queues
+~~~~~~~~~~~~~
+
+Each bank of each view has a credit queue of 16 entries.
+A queue takes a credit only while at least two slots are free, because the ingress view can receive a rollback and a remote credit in one cycle.
+When fewer than two slots are free, the view lowers its ready for one cycle, which holds the lookup and every credit source and lets the queue drain.
+Credits to one entry merge into one slot, so a queue never holds more slots than the bank has words in flight.
+
+Pool overrun
+~~~~~~~~~~~~
+
+=====  ===================================================
+cycle  path of one shared charge into the dynamic limits
+=====  ===================================================
+a      lookup taken by the view
+a+3    charge decided and written
+a+4    shared total register
+a+5    ``occ_out`` pin register
+a+8    ``occ_in``, three top stages after ``occ_out``
+a+9    ``occ_in`` pin register, used by the lookup taken now
+=====  ===================================================
+
+A lookup taken in cycle ``a + 9`` is the first to see a charge of cycle ``a``, in every pipeline.
+Charges of 9 cycles can therefore pass a limit that the sum would have closed, and the shared use of a view can exceed its pool size by at most 8 x 9 x 1023 = 73,656 units.
+Each register added on this path adds 8 x 1023 = 8,184 units.
+The pool size must be written at least that far below the buffer that it guards.
+
+Pipelines
+---------
+
+Counter engine
+~~~~~~~~~~~~~~
+
+Both views use one counter engine with four 1R1W banks.
+The bank of an entry is ``port[1:0] XOR group[1:0]``, with the priority group on ingress and the queue on egress, and the word address is ``{port[3:2], group}``.
+Traffic of one class over many ports thus spreads over all four banks.
+
+==========  ======================================================================================
+cycle       engine stage
+==========  ======================================================================================
+a           Lookup taken. Bank read issued. A queued credit for the same entry is taken out of its queue. A bank with no lookup drains one credit instead.
+a+1         Read word arrives. If the update now being written (stage a+3) or the one written last cycle (a+4) is to this word, its value replaces the read word.
+a+2         Decide. The bypass takes the result of the update one stage ahead if it is to the same word. Counter plus charge minus credit (three-input add), compare with the limits, choose the class.
+a+3         Class out. Word written to its bank.
+a+4         Written word held for the bypass, because the bank returns the old word for a read in its write cycle.
+==========  ======================================================================================
+
+The loop from the update register through the bypass select and the add back to the register is one cycle (about 700 ps of the 1,170 ps left by the setup uncertainty).
+The bypass selects are one-hot and registered in the read stage, so only an AND-OR lies in the loop.
+A drained credit takes the same stages, subtracting only.
+The threshold word is read in the same cycle as the counter word, and the dynamic limit is ready in cycle ``a + 2``:
+
+=====  ===========================================================
+cycle  dynamic limit
+=====  ===========================================================
+a      pool size and sum sampled
+a+1    ``max(0, P - S)`` registered, alpha code read with the threshold word
+a+2    shifted by the alpha code and clamped at 2^20 - 1, compared in the decide stage
+=====  ===========================================================
+
+Ingress and egress pipelines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========  ============================================  ============================================
+cycle       ingress (group 0)                             egress (group 1)
+==========  ============================================  ============================================
+pin         descriptor pin register                       request pin register
+a           lookup from the intake or its holding queue   lookup from the input queue or its bypass
+a+1         threshold and counter read                    threshold and counter read
+a+2         decide                                        decide
+a+3         class to the tracker                          answer to the answer pin register
+a+4         reservation at the request pin                ``ans_out_valid``
+==========  ============================================  ============================================
+
+The intake has a two-entry holding queue behind its pin register, so ``desc_ready`` can stay registered while the view holds a lookup.
+An ingress threshold write passes the ingress pipeline in the slot of its own descriptor.
+An egress threshold write carries only its tracker index on the request plane, and its address and data wait in the configuration unit until the own egress view takes it.
+
+Crossbar credit loops
+~~~~~~~~~~~~~~~~~~~~~
+
+Request and credit planes have the same two loops.
+
+=====  ============================================  =============================================
+cycle  source FIFO loop                              destination input queue loop
+=====  ============================================  =============================================
+0      partition spends a credit, message sent       arbiter grants, spends a destination credit
+1      message at the crossbar input                 message at the destination pin
+2      FIFO head granted and popped                  pin register, popped into the view
+3      credit return at the partition pin            credit return at the crossbar
+4      credit counted, spent again                   credit counted, granted again
+=====  ============================================  =============================================
+
+Every counter starts at 6 after reset, and every queue is 6 deep.
+The answer plane has two register stages and no credits.
+
+Pool sum
+~~~~~~~~
+
+=====  ==================================================
+cycle  pool sum in the spine
+=====  ==================================================
+0      totals on ``occ_out`` (partition pin registers)
+1      captured in the spine
+2      two partial sums of four pipelines each
+3      final sums of 23 bits on ``occ_in`` at every partition
+4      in every partition's ``occ_in`` pin register
+=====  ==================================================
+
+The sums are exact, because eight totals of 20 bits fit in 23 bits, and every partition gets them in the same cycle.
+
+Reset and sweep
+~~~~~~~~~~~~~~~
+
+``rst_n`` passes four stages to every register: two shared at the top and two in each partition, or two more at the top for the top's own registers.
+The test clock controller has its own four stages on the free-running clock.
+With ``F`` the first cycle of ``rst_n`` low and ``R`` the first cycle of ``rst_n`` high at the pin:
+
+============  =========================================================
+cycle         reset and sweep
+============  =========================================================
+F+1           first top stage
+F+2           second top stage, at the partition pin
+F+3           partition pin register
+F+4           logic in reset, controller in reset, readies low
+F+5           in test mode every group enabled again
+R+4           logic leaves reset, sweep writes address 0 in every macro
+R+259         sweep writes address 255 (egress thresholds)
+R+260         views ready
+R+261         ``desc_ready`` and ``release_ready`` high
+============  =========================================================
+
+The ingress macros and banks are done after 128 and 32 or 64 writes, and the egress threshold macro sets the sweep at 256.
+The minimum reset length of 8 cycles is derived in *Creedite-ADM interface*, section Reset.
+
+Test clock controller
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller runs on ``clk``, which is never gated, and is not scanned.
+It keeps a 2-bit phase, a mode (halt, stop, shift, capture), a stop count and a capture count, and one enable register for each of its 36 stagger gates (four for each partition and four for the top).
+The gates' test pins are tied low, and each enable is a register, so no gate enable is a constant of case analysis.
+An enable set in one cycle passes the clock edge that ends that cycle.
+
+In functional mode every enable is 1 in every cycle.
+
+With ``c`` the first cycle of a new ``scan_en`` at the pin, the two test modes run as follows:
+
+==========  ======  ==================================  ==========================================
+cycle       mode    enables                             notes
+==========  ======  ==================================  ==========================================
+c                   unchanged                           pin value sampled
+c+1         halt    all 0                               change seen, stop count loaded with 8
+c+2 to c+9  stop    all 0                               scan enable of the flops changes in c+3
+c+10        shift   group 0                             phase 0
+c+11        shift   group 1                             phase 1
+c+12        shift   group 2                             phase 2
+c+13        shift   group 3                             phase 3, a change of ``scan_en`` is taken only here
+==========  ======  ==================================  ==========================================
+
+After a falling ``scan_en`` the stop is followed by capture instead:
+
+==========  ========  ======================================
+cycle       mode      enables
+==========  ========  ======================================
+c+2 to c+9  stop      all 0
+c+10        capture   all 1, launch edge
+c+11        capture   all 1, capture edge
+c+12 on     halt      all 0 until ``scan_en`` changes
+==========  ========  ======================================
+
+A change of ``scan_en`` inside the stop window restarts the window.
+When ``test_mode`` falls, every enable is 1 from the next cycle.
+
+Each shift edge clocks one group, about 25% of the scan flops against the 30% allowed.
+The stop window keeps the scan enable from changing within 8 cycles of any group edge, so the flops never see it change between a launch and a capture.
+
+Clocks and modes
+----------------
+
+================  =====================  ============================================  ============================================
+mode              case analysis          top clocks                                    partition clocks
+================  =====================  ============================================  ============================================
+func              test_mode 0,           ``clk`` 1.25 ns                               ``clk`` 1.25 ns on ``clk_g0`` to ``clk_g3``
+                  scan_en 0, at the
+                  top also the SE pins
+                  of the scan flops 0
+shift             test_mode 1,           ``clk`` 1.25 ns at the controller,            ``shift_phk`` on ``clk_gk``, 5 ns,
+                  SE pins of the         ``shift_ph0`` to ``shift_ph3`` generated      waveform 1.25k to 1.25k + 0.625 ns
+                  scan flops 1           on the gate outputs, edges 1, 2 and 9
+                                         shifted by 2k
+capture           test_mode 1,           ``clk`` 1.25 ns                               ``clk`` 1.25 ns on ``clk_g0`` to ``clk_g3``
+                  scan_en free
+================  =====================  ============================================  ============================================
+
+* In shift the case analysis sits on the SE pins of the scan flops and not on ``scan_en``. Holding the port at 1 would also hold the functional clock gates' test pins at 1, and the timer passes no edge through such a gate, which would leave the registers behind them unclocked.
+* The flow's constraints leave ``test_mode`` and ``scan_en`` free and define every clock at once, so that repair sees the paths of all three modes. The core and shift clocks share the group clock ports as physically exclusive groups. At the top each gate output carries a copy of ``clk`` beside its shift clock, because a clock defined on a pin hides the clocks that reach it from upstream.
+* At the top the scan flops take their scan enable from the controller's register, so the 0 on the ``scan_en`` port does not reach them in func, and the case analysis is put on their SE pins too.
+* No timing exception is used apart from the flow's clock groups.
+* In shift the scan flops' D checks and the macros' input checks are still timed. A functional path from group ``k`` to group ``k+1`` then has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func. Each view's banks and pipeline are kept in one group, so such paths are few.
+* In capture every group takes ``clk``, so the scan enable, scan input and clock gate test paths are timed at 1.25 ns, with the scan ports at 40% of the core period.
+
+The stagger groups of a partition hold these units:
+
+=====  =========================================================================================
+group  units
+=====  =========================================================================================
+0      descriptor intake, ingress view with its four banks and threshold macro
+1      request input queue, egress view with its four banks and threshold macro
+2      tracker, verdict port, configuration unit
+3      release unit, crossbar ports other than the request input, answer pins, pool totals, reset pin register
+=====  =========================================================================================
+
+Units move between groups as a whole to keep every group within 10% of the mean flop count.
+
+Scan
+----
+
+Every flop is a scan flop, the controller's own registers aside, and every functional clock gate takes the scan enable on its test pin.
+The kit's scan flop has no asynchronous reset, which suits the synchronous resets used throughout.
+
+==========  ======  ===============  ========================================================
+level       chains  per group        rule
+==========  ======  ===============  ========================================================
+partition   16      4                each within 10% of the partition's mean chain length
+top         8       2                each within 10% of the top's mean chain length
+==========  ======  ===============  ========================================================
+
+A chain never leaves its stagger group or its level, so no shift path crosses a phase and no chain joins the partitions to the top.
+The chains are stitched by placement after the first global placement, and their definitions are written with the netlist.
+A chain of ``L`` flops takes ``L`` edges of its group to load, 5 ns each, and the longest chain of the design sets the time of one pattern.
+Balancing the groups within 10% of their mean flop count keeps each shift edge near 25% of the scan flops.
+
+Port budgets
+------------
+
+Every partition pin is registered, so the partition keeps a fixed share of each cycle at each pin and the top gets the rest.
+Budgets count from the mean clock arrival at the registers.
+
+=====================================  ==========  ===============================================
+partition ports                        max delay   partition keeps
+=====================================  ==========  ===============================================
+links, crossbar planes, pool, reset    1.000 ns    250 ps less 40 ps uncertainty, in and out
+``scan_en``, ``test_mode``             0.750 ns    460 ps for the fan-out tree to every scan flop
+chain ends at ``clk``                  1.000 ns    as the links
+chain ends in shift                    3.000 ns    1.85 ns of the 5 ns period
+=====================================  ==========  ===============================================
+
+Every minimum delay is 0, so the partition's pin registers meet hold on their own.
+The top's share follows from its own budgets:
+
+=================  =========  =================================================  =========
+link               top pin    top path                                           top keeps
+=================  =========  =================================================  =========
+descriptors        0.500 in   pin to partition input, which expects it by 1.000  0.500 ns
+verdicts           0.550 out  partition output at 0.250, port needs it by 0.660  0.410 ns
+releases           0.625 in   pin to partition input by 1.000                    0.375 ns
+crossbar, pool     none       top register to partition pin by 1.000             1.000 ns
+crossbar, pool     none       partition pin at 0.250 to top register by 1.210    0.960 ns
+scan in, shift     2.000 in   pin to partition input by 3.000                    1.000 ns
+scan out, shift    2.000 out  partition output at 2.000, port needs it by 2.850  0.850 ns
+scan in, capture   0.500 in   pin to partition input by 1.000                    0.500 ns
+scan out, capture  0.500 out  partition output at 0.250, port needs it by 0.710  0.460 ns
+test_mode          0.500 in   pin to partition input by 0.750                    0.250 ns
+partition scan_en  none       controller register to partition input by 0.750    0.750 ns
+through bus        0.650 in   top only, pin to first stage                       0.560 ns
+through bus        0.600 out  top only, second stage to pin                      0.610 ns
+=================  =========  =================================================  =========
+
+The longest top wire runs from the north edge over a north partition and the spine to a south partition's pins, about 280 um on M7 with repeaters in the spine, within 0.5 ns.
+The top balances the four ``clk_gk`` arrivals at each partition with its own registers, so the partition's insertion delay, read from its Liberty view, sets the top's tree.
+
+Power and IR drop
+-----------------
+
+The macros count 2.0 mW each (1R1W) and 1.2 mW (single-port), or 18.4 mW a partition.
+The logic is estimated at 5 to 8 mW a partition and about 12 mW at the top, of which the through bus with half its bits toggling is about 5 mW.
+
+=========================  ===============  ================  =============
+case                       partitions       top               total
+=========================  ===============  ================  =============
+peak functional            8 x 24.9 mW      12 mW             211 mW
+1.25 x peak functional                                        264 mW
+peak shift                 8 x 5.9 mW       9 mW              56 mW
+1.25 x peak shift                                             70 mW
+=========================  ===============  ================  =============
+
+The shift figure takes the 80 macros at 0.1 mW and the logic at the functional figure scaled by 0.25 for the 200 MHz edge rate and by 3 for the activity of 50% against about 15%.
+Both figures are estimates, replaced by the power of the workload's and of the shift simulation's activity once a layout exists.
+Over the partition area the peak functional density is about 2.5 W/mm2.
+
+The drops of the two levels add, so the 3% at 1.25 times peak is split:
+
+=========  ==================  ====================  ==========================
+level      own IR script       sign-off at 1.0 x     at 0.63 V, sign-off share
+=========  ==================  ====================  ==========================
+partition  0.5% at 1.25 x      0.4%                  2.5 mV
+top        2.5% at 1.25 x      2.0%                  12.6 mV
+sum        3.0%                2.4%
+=========  ==================  ====================  ==========================
+
+Sign-off runs at 1.0 times the workload's power, so its limits are the script's divided by 1.25.
+At 1.25 times peak the die draws about 420 mA at 0.63 V.
+The bump array at a 50 um pitch gives 35 bumps per rail over the outline, about 12 mA each.
+At this density a grid like the kit's reaches the top's share only if each bump feeds the straps over its whole pad, so the M8 and M9 straps are sized from these figures well above the stock grid, and the split is revisited before the RTL freeze if the top is still short.
+
+Floorplan
+---------
+
+This is the first cut, and it is redone from the first complete synthesis.
+
+* The die is about 380 by 288 um. Two rows of four partitions, each about 78 by 130 um, sit on either side of a 12 um spine. Channels between partitions are 12 um, and so are the columns at the west and east edges.
+* Every partition pin is on the spine edge, on M5. The north row is placed R0 and the south row MX, so both face the spine. Signals from the far edge of the die reach a partition over the other row on M7.
+* In a partition the egress counter banks form a column on the west side, and the ingress counter banks with the egress threshold macro a column on the east side, pins facing the logic. The ingress threshold macro sits at the outer edge between the columns.
+* The spine holds the crossbar and pool sum at its middle, so that no partition is more than about 190 um from it, and the stagger gates and answer lanes along its length.
+* The west column holds the first through-bus stage and the east column the second. The bus crosses the partitions on M6 with repeaters in the channels, and the crossbar also uses M6 and M7 over the partitions.
+* Partitions use M1 to M5 with their supply pins on M5 straps. The top routes signals up to M7 and carries power on M8 and M9 from the bumps, with the VSS array offset by half a pitch.
