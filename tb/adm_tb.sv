@@ -1,0 +1,1376 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the admission arbiter.
+module adm_tb;
+
+  import adm_ref_model::*;
+
+  localparam int RESET_CYCLES = 8;      // minimum reset length at the pin
+  localparam int RESET_DELAY = 4;       // pin to registers inside
+  localparam int SWEEP_CYCLES = 256;
+  localparam int READY_LIMIT = 320;     // cycles after reset by which every link must be ready
+  localparam int COUNT_LIMIT = 20'hfffff;
+
+  // CLOCK
+  real period_ns;
+  logic clk;
+
+  initial begin
+    period_ns = 1.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DESIGN
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic [135:0] scan_in;
+  wire [135:0] scan_out;
+  logic [7:0] desc_valid;
+  logic [511:0] desc_data;
+  wire [7:0] desc_ready;
+  wire [7:0] verdict_valid;
+  wire [127:0] verdict_data;
+  logic [7:0] verdict_ready;
+  logic [7:0] release_valid;
+  logic [383:0] release_data;
+  wire [7:0] release_ready;
+  logic [511:0] thru_in;
+  wire [511:0] thru_out;
+
+  adm_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .desc_valid    (desc_valid),
+    .desc_data     (desc_data),
+    .desc_ready    (desc_ready),
+    .verdict_valid (verdict_valid),
+    .verdict_data  (verdict_data),
+    .verdict_ready (verdict_ready),
+    .release_valid (release_valid),
+    .release_data  (release_data),
+    .release_ready (release_ready),
+    .thru_in       (thru_in),
+    .thru_out      (thru_out)
+  );
+
+  // BENCH STATE
+  typedef struct {
+    bit [63:0] data;
+    int gap;
+  } desc_item_t;
+
+  typedef struct {
+    bit [47:0] data;
+    int gap;
+  } release_item_t;
+
+  adm_model model;
+  string test_name;
+  int cycle;
+  int max_cycles;
+  int bench_errors;
+  bit tracking;                         // transfers are logged for the model
+  bit measuring;
+
+  desc_item_t desc_queue [8][$];
+  release_item_t release_queue [8][$];
+  bit [47:0] release_pool [8][$];       // accepted cells waiting for their release, by destination
+  bit [63:0] pending [8][$];            // descriptors waiting for their verdict
+  bit release_auto [8];
+  int release_backlog [8];
+  int release_idle_pct [8];
+  bit release_from_pool [8];
+  int verdict_ready_pct [8];
+  bit [8:0] tag_next [8];
+
+  int count_desc [8];
+  int count_release [8];
+  int count_rollback [8];
+  int desc_low_cycles;
+  int release_low_cycles;
+
+  bit verdict_held [8];
+  bit [15:0] verdict_last [8];
+  bit thru_toggle;
+  bit thru_phase;
+  logic [511:0] thru_past1;
+  logic [511:0] thru_past2;
+  int thru_known;
+  bit prev_rst_n;
+  int reset_fall;
+  int reset_rise;
+  bit desc_since_reset;
+  bit first_ready_check;                // offers are in place for the first ready cycle after reset
+
+  function automatic void bench_fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("MISMATCH cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic bit [47:0] release_word(int p, bit [63:0] d, bit [15:0] v);
+    bit [47:0] r;
+    r = '0;
+    r[47:45] = p[2:0];
+    r[44:41] = d[51:48];
+    r[40:38] = d[47:45];
+    r[37:36] = v[14:13];
+    r[35] = v[12];
+    r[34:31] = d[59:56];
+    r[30:27] = d[55:52];
+    r[26:17] = d[44:35];
+    return r;
+  endfunction
+
+  // PORT AGENT
+  // Inputs change only after a rising edge, and outputs are sampled at it, so the design never races the bench.
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > max_cycles) begin
+      $display("MISMATCH watchdog: test %s still running at cycle %0d", test_name, cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    for (int p = 0; p < 8; p++) begin
+      bit hold;
+
+      // descriptor link
+      if (desc_valid[p] === 1'b1 && desc_ready[p] === 1'b1) begin
+        if (tracking) begin
+          model.log_desc(p, cycle, desc_data[64*p +: 64]);
+          pending[p].push_back(desc_data[64*p +: 64]);
+          desc_since_reset = 1'b1;
+          if (measuring)
+            count_desc[p]++;
+        end
+        if (desc_queue[p].size() > 0)
+          void'(desc_queue[p].pop_front());
+      end
+      if (tracking && desc_ready[p] !== 1'b1) begin
+        model.log_ready_low(p, cycle);
+        desc_low_cycles++;
+      end
+      hold = desc_valid[p] === 1'b1 && desc_ready[p] !== 1'b1;
+      if (!hold) begin
+        if (desc_queue[p].size() > 0 && desc_queue[p][0].gap > 0) begin
+          desc_queue[p][0].gap--;
+          desc_valid[p] <= 1'b0;
+        end
+        else if (desc_queue[p].size() > 0) begin
+          desc_valid[p] <= 1'b1;
+          desc_data[64*p +: 64] <= desc_queue[p][0].data;
+        end
+        else
+          desc_valid[p] <= 1'b0;
+      end
+
+      // verdict link
+      if (tracking && verdict_held[p] &&
+          (verdict_valid[p] !== 1'b1 || verdict_data[16*p +: 16] !== verdict_last[p]))
+        bench_fail($sformatf("pipe %0d verdict changed before its transfer", p));
+      if (verdict_valid[p] === 1'b1 && verdict_ready[p] === 1'b1 && tracking) begin
+        bit [15:0] v;
+        v = verdict_data[16*p +: 16];
+        model.log_verdict(p, cycle, v);
+        if ($isunknown(v))
+          bench_fail($sformatf("pipe %0d verdict has unknown bits", p));
+        if (pending[p].size() == 0)
+          bench_fail($sformatf("pipe %0d verdict %h without a descriptor", p, v));
+        else begin
+          bit [63:0] d;
+          d = pending[p].pop_front();
+          if (!d[63] && v[15] && v[11:10] == 2'd0)
+            release_pool[d[62:60]].push_back(release_word(p, d, v));
+        end
+        if (measuring && v[11:10] == 2'd2)
+          count_rollback[p]++;
+      end
+      verdict_held[p] = verdict_valid[p] === 1'b1 && verdict_ready[p] !== 1'b1;
+      verdict_last[p] = verdict_data[16*p +: 16];
+      verdict_ready[p] <= ($urandom_range(0, 99) < verdict_ready_pct[p]);
+
+      // release link
+      if (release_valid[p] === 1'b1 && release_ready[p] === 1'b1) begin
+        if (tracking) begin
+          model.log_release(p, cycle, release_data[48*p +: 48]);
+          if (measuring)
+            count_release[p]++;
+        end
+        if (release_from_pool[p] && release_pool[p].size() > 0)
+          void'(release_pool[p].pop_front());
+        else if (!release_from_pool[p] && release_queue[p].size() > 0)
+          void'(release_queue[p].pop_front());
+      end
+      if (tracking && release_ready[p] !== 1'b1)
+        release_low_cycles++;
+      hold = release_valid[p] === 1'b1 && release_ready[p] !== 1'b1;
+      if (!hold) begin
+        release_valid[p] <= 1'b0;
+        if (release_queue[p].size() > 0) begin
+          release_from_pool[p] = 1'b0;
+          if (release_queue[p][0].gap > 0)
+            release_queue[p][0].gap--;
+          else begin
+            release_valid[p] <= 1'b1;
+            release_data[48*p +: 48] <= release_queue[p][0].data;
+          end
+        end
+        else if (release_auto[p] && release_pool[p].size() > release_backlog[p] &&
+                 $urandom_range(0, 99) >= release_idle_pct[p]) begin
+          release_from_pool[p] = 1'b1;
+          release_valid[p] <= 1'b1;
+          release_data[48*p +: 48] <= release_pool[p][0];
+        end
+      end
+    end
+
+    // through bus, two cycles
+    if (test_mode !== 1'b0)
+      thru_known = 0;
+    else begin
+      if (thru_known >= 2 && thru_out !== thru_past2)
+        bench_fail("through bus differs from its input two cycles earlier");
+      thru_known++;
+    end
+    thru_past2 = thru_past1;
+    thru_past1 = thru_in;
+    if (thru_toggle) begin
+      thru_in <= thru_in ^ {256{thru_phase, !thru_phase}};
+      thru_phase = !thru_phase;
+    end
+
+    if (first_ready_check && rst_n === 1'b1 && desc_ready === 8'hff) begin
+      if (desc_valid !== 8'hff || release_valid !== 8'hff)
+        bench_fail("offers not in place in the first ready cycle");
+      first_ready_check = 1'b0;
+    end
+
+    // links held in reset
+    if (rst_n === 1'b0 && prev_rst_n) begin
+      reset_fall = cycle;
+      desc_since_reset = 1'b0;
+    end
+    if (rst_n === 1'b1 && !prev_rst_n)
+      reset_rise = cycle;
+    prev_rst_n = (rst_n === 1'b1);
+    if (test_mode === 1'b0 && reset_fall > 0 && cycle >= reset_fall + RESET_DELAY + 2) begin
+      if ((reset_rise < reset_fall || cycle < reset_rise + SWEEP_CYCLES) &&
+          (desc_ready !== 8'h00 || release_ready !== 8'h00))
+        bench_fail($sformatf("ready %b/%b in reset or sweep", desc_ready, release_ready));
+      if (!desc_since_reset && verdict_valid !== 8'h00)
+        bench_fail($sformatf("verdict_valid %b after reset before any descriptor", verdict_valid));
+      if (reset_rise > reset_fall && cycle == reset_rise + READY_LIMIT &&
+          (desc_ready !== 8'hff || release_ready !== 8'hff))
+        bench_fail($sformatf("links not ready %0d cycles after reset", READY_LIMIT));
+    end
+  end
+
+  // DESCRIPTORS
+  function automatic bit [63:0] cell_word(int dst, int dst_port, int queue, int src_port, int pg, int size);
+    bit [63:0] d;
+    d = '0;
+    d[62:60] = dst[2:0];
+    d[59:56] = dst_port[3:0];
+    d[55:52] = queue[3:0];
+    d[51:48] = src_port[3:0];
+    d[47:45] = pg[2:0];
+    d[44:35] = size[9:0];
+    d[34:9] = $urandom();
+    return d;
+  endfunction
+
+  function automatic bit [63:0] config_word(int target, int index, bit [31:0] data);
+    bit [63:0] d;
+    d = '0;
+    d[63] = 1'b1;
+    d[62:60] = target[2:0];
+    d[59:52] = index[7:0];
+    d[41:10] = data;
+    return d;
+  endfunction
+
+  function automatic void send(int p, bit [63:0] d, int gap = 0);
+    desc_item_t item;
+    d[8:0] = tag_next[p];
+    tag_next[p] = tag_next[p] + 9'd1;
+    item.data = d;
+    item.gap = gap;
+    desc_queue[p].push_back(item);
+  endfunction
+
+  function automatic void send_cell(int p, int dst, int dst_port, int queue, int src_port, int pg, int size,
+                               int gap = 0);
+    send(p, cell_word(dst, dst_port, queue, src_port, pg, size), gap);
+  endfunction
+
+  function automatic void ingress_threshold(int p, int port, int pg, int min_limit, int cap, int headroom,
+                                            bit lossless, int alpha);
+    bit [63:0] word;
+    int index;
+    word = '0;
+    word[12:0] = min_limit[12:0];
+    word[32:13] = cap[19:0];
+    word[45:33] = headroom[12:0];
+    word[46] = lossless;
+    word[50:47] = alpha[3:0];
+    index = port * 8 + pg;
+    send(p, config_word(0, index, word[31:0]));
+    send(p, config_word(1, index, word[63:32]));
+  endfunction
+
+  function automatic void egress_threshold(int p, int port, int queue, int min_limit, int alpha);
+    bit [31:0] word;
+    word = '0;
+    word[19:0] = min_limit[19:0];
+    word[23:20] = alpha[3:0];
+    send(p, config_word(2, port * 16 + queue, word));
+  endfunction
+
+  function automatic void pool_size(int p, int view, int size);
+    send(p, config_word(view == 0 ? 3 : 4, 0, size));
+  endfunction
+
+  function automatic void release_cell(int p, bit [47:0] r, int gap = 0);
+    release_item_t item;
+    item.data = r;
+    item.gap = gap;
+    release_queue[p].push_back(item);
+  endfunction
+
+  // SEQUENCING
+  task automatic clocks(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic void defaults();
+    for (int p = 0; p < 8; p++) begin
+      release_auto[p] = 1'b0;
+      release_backlog[p] = 0;
+      release_idle_pct[p] = 0;
+      verdict_ready_pct[p] = 100;
+    end
+  endfunction
+
+  function automatic void flush_bench();
+    for (int p = 0; p < 8; p++) begin
+      desc_queue[p].delete();
+      release_queue[p].delete();
+      release_pool[p].delete();
+      pending[p].delete();
+    end
+    desc_valid = '0;
+    release_valid = '0;
+  endfunction
+
+  // Reset at the pin for length cycles; senders may offer transfers from the first cycle after it.
+  task automatic reset_dut(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    tracking = 1'b0;
+    flush_bench();
+    model.reset();
+    clocks(length);
+    rst_n = 1'b1;
+    tracking = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (desc_ready !== 8'hff || release_ready !== 8'hff) begin
+      @(negedge clk);
+      waited++;
+      if (waited > READY_LIMIT + 20) begin
+        bench_fail("links never became ready after reset");
+        finish();
+      end
+    end
+  endtask
+
+  task automatic start();
+    defaults();
+    reset_dut(RESET_CYCLES);
+    wait_ready();
+  endtask
+
+  function automatic bit idle();
+    for (int p = 0; p < 8; p++) begin
+      if (desc_queue[p].size() > 0 || release_queue[p].size() > 0 || pending[p].size() > 0)
+        return 1'b0;
+      if (desc_valid[p] || release_valid[p])
+        return 1'b0;
+      if (release_auto[p] && release_pool[p].size() > release_backlog[p])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Wait until every link is quiet and every credit has landed, then check the phase.
+  task automatic settle(int quiet = 72);
+    int waited;
+    waited = 0;
+    while (!idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 30000) begin
+        bench_fail("traffic did not drain");
+        for (int p = 0; p < 8; p++)
+          $display("  pipe %0d: %0d queued, %0d waiting for verdicts, ready %b/%b", p, desc_queue[p].size(),
+                   pending[p].size(), desc_ready[p], release_ready[p]);
+        model.check(cycle);
+        finish();
+      end
+    end
+    clocks(quiet);
+    model.check(cycle);
+  endtask
+
+  task automatic drain();
+    for (int p = 0; p < 8; p++) begin
+      release_auto[p] = 1'b1;
+      release_backlog[p] = 0;
+      release_idle_pct[p] = 0;
+    end
+    settle();
+    for (int p = 0; p < 8; p++)
+      release_auto[p] = 1'b0;
+  endtask
+
+  function automatic void start_window();
+    for (int p = 0; p < 8; p++) begin
+      count_desc[p] = 0;
+      count_release[p] = 0;
+      count_rollback[p] = 0;
+    end
+    measuring = 1'b1;
+  endfunction
+
+  // Lowest rate over the pipelines, in thousandths per cycle.
+  function automatic int window_rate(int length, bit desc, bit releases, bit rollbacks);
+    int lowest;
+    lowest = 1000000;
+    for (int p = 0; p < 8; p++) begin
+      if (desc && count_desc[p] * 1000 / length < lowest)
+        lowest = count_desc[p] * 1000 / length;
+      if (releases && count_release[p] * 1000 / length < lowest)
+        lowest = count_release[p] * 1000 / length;
+      if (rollbacks && count_rollback[p] * 1000 / length < lowest)
+        lowest = count_rollback[p] * 1000 / length;
+    end
+    return lowest;
+  endfunction
+
+  task automatic measure(int length, output int desc_rate, output int release_rate, output int rollback_rate);
+    start_window();
+    clocks(length);
+    measuring = 1'b0;
+    desc_rate = window_rate(length, 1, 0, 0);
+    release_rate = window_rate(length, 0, 1, 0);
+    rollback_rate = window_rate(length, 0, 0, 1);
+  endtask
+
+  function automatic void require_rate(string name, int rate);
+    $display("FIGURE %s %0d", name, rate);
+    if (rate < 1000)
+      bench_fail($sformatf("%s is %0d, below 1000", name, rate));
+  endfunction
+
+  // FINAL COUNTERS
+  // Every accepted cell is released, then each written entry is probed with cells whose class shows
+  // whether each of its counters is back at zero, and one last cell checks both pool sums.
+  task automatic final_check();
+    int in_list [8][$];
+    int eg_list [8][$];
+
+    drain();
+    for (int p = 0; p < 8; p++) begin
+      for (int i = 0; i < 127; i++)
+        if (model.in_written[p][i])
+          in_list[p].push_back(i);
+      for (int i = 0; i < 254; i++)
+        if (model.eg_written[p][i])
+          eg_list[p].push_back(i);
+      pool_size(p, 0, COUNT_LIMIT);
+      pool_size(p, 1, 0);
+      foreach (in_list[p][k])
+        ingress_threshold(p, in_list[p][k] / 8, in_list[p][k] % 8, 1023, 1023, 1023, 1'b1, 7);
+      ingress_threshold(p, 15, 7, 8191, COUNT_LIMIT, 0, 1'b0, 7);
+      egress_threshold(p, 15, 15, COUNT_LIMIT, 0);
+      foreach (eg_list[p][k])
+        egress_threshold(p, eg_list[p][k] / 16, eg_list[p][k] % 16, 1023, 0);
+    end
+    settle();
+
+    for (int p = 0; p < 8; p++) begin
+      foreach (in_list[p][k]) begin
+        for (int n = 0; n < 3; n++)
+          send_cell(p, p, 15, 15, in_list[p][k] / 8, in_list[p][k] % 8, 1023);
+        send_cell(p, p, 15, 15, in_list[p][k] / 8, in_list[p][k] % 8, 1);
+      end
+      foreach (eg_list[p][k])
+        send_cell(p, p, eg_list[p][k] / 16, eg_list[p][k] % 16, 15, 7, 1023);
+    end
+    settle();
+    drain();
+
+    // Both sums must be zero: 1023 fits the shared check only with nothing else shared anywhere.
+    ingress_threshold(0, 15, 7, 0, COUNT_LIMIT, 0, 1'b0, 7);
+    pool_size(0, 0, 1023);
+    pool_size(0, 1, 1023 * 128);
+    settle();
+    send_cell(0, 0, 15, 14, 15, 7, 1023);
+    settle();
+    drain();
+  endtask
+
+  task automatic finish();
+    $display("checked %0d decisions, %0d of them with a single allowed outcome", model.checked, model.exact);
+    if (model.errors == 0 && bench_errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d model mismatches, %0d bench mismatches", model.errors, bench_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // TRAFFIC HELPERS
+  function automatic int spread_pg(int port);
+    return (port * 3) % 7;
+  endfunction
+
+  // Sixteen ingress entries per pipeline, one per port, over all four banks.
+  function automatic void open_ingress(int min_limit, int cap, int headroom, bit lossless, int alpha);
+    for (int p = 0; p < 8; p++)
+      for (int port = 0; port < 16; port++)
+        ingress_threshold(p, port, spread_pg(port), min_limit, cap, headroom, lossless, alpha);
+  endfunction
+
+  function automatic void spread_cell(int p, int dst, int size_max);
+    int port;
+    int dst_port;
+    port = $urandom_range(0, 15);
+    dst_port = $urandom_range(0, 7);
+    send_cell(p, dst, dst_port, (dst_port * 3) % 8, port, spread_pg(port), $urandom_range(1, size_max));
+  endfunction
+
+  function automatic void auto_release(int backlog, int idle_pct = 0);
+    for (int p = 0; p < 8; p++) begin
+      release_auto[p] = 1'b1;
+      release_backlog[p] = backlog;
+      release_idle_pct[p] = idle_pct;
+    end
+  endfunction
+
+  task automatic wait_queues_below(int level);
+    bit busy;
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int p = 0; p < 8; p++)
+        if (desc_queue[p].size() > level)
+          busy = 1'b1;
+      if (busy)
+        @(negedge clk);
+    end
+  endtask
+
+  // TESTS
+
+  // Full rate in every pipeline: accepted remote reservations with releases (the peak), then egress rejects.
+  task automatic test_workload();
+    int desc_a;
+    int release_a;
+    int rollback_a;
+    int desc_b;
+    int release_b;
+    int rollback_b;
+    int lowest;
+    int rates [5];
+    realtime peak_start;
+    realtime peak_end;
+
+    start();
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    settle();
+
+    thru_toggle = 1'b1;
+    for (int c = 0; c < 520; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, (p + 1 + (c / 4) % 7) % 8, 64);
+    auto_release(256);
+    wait_queues_below(230);
+    peak_start = $realtime;
+    measure(200, desc_a, release_a, rollback_a);
+    peak_end = $realtime;
+    $display("FIGURE peak_start_ns %0d", int'(peak_start));
+    $display("FIGURE peak_end_ns %0d", int'(peak_end));
+
+    // An egress pool of zero rejects every reservation, so each cell rolls back its ingress charge.
+    for (int p = 0; p < 8; p++) begin
+      pool_size(p, 1, 0);
+      for (int c = 0; c < 300; c++)
+        spread_cell(p, (p + 1 + (c / 4) % 7) % 8, 64);
+      release_backlog[p] = 0;
+    end
+    wait_queues_below(250);
+    measure(150, desc_b, release_b, rollback_b);
+    thru_toggle = 1'b0;
+
+    rates = '{desc_a, release_a, desc_b, release_b, rollback_b};
+    lowest = rates[0];
+    foreach (rates[k])
+      if (rates[k] < lowest)
+        lowest = rates[k];
+    $display("rates: accept phase %0d/%0d, reject phase %0d/%0d/%0d (descriptors/releases/rollbacks)",
+             desc_a, release_a, desc_b, release_b, rollback_b);
+    require_rate("throughput_milli", lowest);
+    settle();
+    final_check();
+  endtask
+
+  // One priority group over all ports, then traffic spread over ports, groups and queues.
+  task automatic test_classes_r2();
+    int desc_rate;
+    int release_rate;
+    int rollback_rate;
+
+    start();
+    for (int p = 0; p < 8; p++) begin
+      for (int port = 0; port < 16; port++) begin
+        ingress_threshold(p, port, 0, 8191, COUNT_LIMIT, 0, 1'b0, 7);
+        ingress_threshold(p, port, (port + 1) % 8, 8191, COUNT_LIMIT, 0, 1'b0, 7);
+        ingress_threshold(p, port, (port + 5) % 8, 8191, COUNT_LIMIT, 0, 1'b0, 7);
+      end
+      pool_size(p, 1, COUNT_LIMIT);
+    end
+    settle();
+
+    for (int c = 0; c < 400; c++)
+      for (int p = 0; p < 8; p++)
+        send_cell(p, (p + 1 + (c / 4) % 7) % 8, c % 8, 0, c % 16, 0, $urandom_range(1, 64));
+    auto_release(64);
+    wait_queues_below(250);
+    measure(200, desc_rate, release_rate, rollback_rate);
+    require_rate("single_class_milli", desc_rate < release_rate ? desc_rate : release_rate);
+    settle();
+
+    for (int c = 0; c < 400; c++)
+      for (int p = 0; p < 8; p++) begin
+        int port;
+        port = $urandom_range(0, 15);
+        send_cell(p, (p + 1 + (c / 4) % 7) % 8, $urandom_range(0, 14), $urandom_range(0, 13), port,
+             $urandom_range(0, 1) ? (port + 1) % 8 : (port + 5) % 8, $urandom_range(1, 64));
+      end
+    wait_queues_below(250);
+    measure(200, desc_rate, release_rate, rollback_rate);
+    require_rate("uniform_milli", desc_rate < release_rate ? desc_rate : release_rate);
+    settle();
+    final_check();
+  endtask
+
+  // Destination of pipeline p in cycle c when three sources meet pipeline 3 every third cycle.
+  function automatic int three_to_one(int p, int c);
+    int phase;
+    phase = c % 3;
+    case (p)
+      0, 1, 2: return (phase == 0) ? 3 : 4 + (p + phase - 1) % 3;
+      3: return 7;
+      7: return 4 + phase;
+      default: return p - 4;
+    endcase
+  endfunction
+
+  task automatic test_contention_r5();
+    int desc_rate;
+    int release_rate;
+    int rollback_rate;
+
+    start();
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    settle();
+
+    for (int c = 0; c < 400; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, (p + 1) % 8, 64);
+    auto_release(64);
+    wait_queues_below(250);
+    measure(200, desc_rate, release_rate, rollback_rate);
+    require_rate("permutation_milli", desc_rate < release_rate ? desc_rate : release_rate);
+    settle();
+
+    for (int c = 0; c < 420; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, three_to_one(p, c), 64);
+    wait_queues_below(270);
+    measure(210, desc_rate, release_rate, rollback_rate);
+    require_rate("three_to_one_milli", desc_rate < release_rate ? desc_rate : release_rate);
+    settle();
+    final_check();
+  endtask
+
+  // Threshold writes while every egress view is busy, then while one destination is flooded.
+  task automatic test_config_r3();
+    int desc_rate;
+    int release_rate;
+    int rollback_rate;
+
+    start();
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++) begin
+      pool_size(p, 1, COUNT_LIMIT);
+      for (int q = 0; q < 4; q++)
+        egress_threshold(p, q, 0, 200, 7);
+    end
+    settle();
+
+    for (int c = 0; c < 400; c++)
+      for (int p = 0; p < 8; p++) begin
+        int port;
+        port = $urandom_range(0, 15);
+        send_cell(p, (p + 1 + (c / 4) % 7) % 8, $urandom_range(0, 3), 0, port, spread_pg(port), $urandom_range(1, 64));
+        if (c % 40 == 20)
+          egress_threshold(p, (c / 40) % 4, 0, ((c / 40) % 2) ? 2000 : 200, 7);
+        if (c % 60 == 30)
+          ingress_threshold(p, port, spread_pg(port), (c % 120 == 30) ? 4000 : 8191, COUNT_LIMIT, 0, 1'b0, 7);
+      end
+    auto_release(48);
+    wait_queues_below(250);
+    measure(200, desc_rate, release_rate, rollback_rate);
+    $display("FIGURE permutation_with_writes_milli %0d", desc_rate);
+    settle();
+
+    for (int c = 0; c < 100; c++)
+      for (int p = 0; p < 8; p++) begin
+        int port;
+        port = $urandom_range(0, 15);
+        send_cell(p, 5, $urandom_range(0, 3), 0, port, spread_pg(port), $urandom_range(1, 64));
+        if (p == 5 && c % 25 == 10)
+          egress_threshold(5, (c / 25) % 4, 0, ((c / 25) % 2) ? 150 : 3000, 7);
+      end
+    auto_release(32);
+    settle();
+    final_check();
+  endtask
+
+  // Room left in a shared counter under its dynamic limit, from the model's settled state.
+  function automatic longint shared_room(int view, int p, int index, longint pool, int alpha, longint cap);
+    longint sum;
+    longint limit;
+    sum = model.shared_sum(view);
+    limit = dyn_limit(pool, sum, alpha);
+    if (cap < limit)
+      limit = cap;
+    return limit - ((view == 0) ? model.in_value(p, index, 1) : model.eg_value(p, index, 1));
+  endfunction
+
+  // Counters filled to each field's largest value, then a sticky over-credit.
+  task automatic test_saturation_r4();
+    longint room;
+    bit [47:0] r;
+    int edge_sizes [3];
+
+    edge_sizes = '{7, 1, 1023};
+    start();
+    egress_threshold(1, 0, 0, COUNT_LIMIT, 0);
+    egress_threshold(7, 6, 6, COUNT_LIMIT, 0);
+    egress_threshold(6, 4, 4, 0, 15);
+    pool_size(6, 1, COUNT_LIMIT);
+    ingress_threshold(0, 1, 0, 8191, 0, 0, 1'b0, 0);
+    ingress_threshold(0, 2, 1, 0, 0, 8191, 1'b1, 0);
+    ingress_threshold(2, 3, 2, 0, COUNT_LIMIT, 0, 1'b0, 15);
+    pool_size(2, 0, COUNT_LIMIT);
+    for (int p = 3; p < 8; p++)
+      for (int port = 0; port < 16; port++)
+        ingress_threshold(p, port, spread_pg(port), 8191, 0, 8191, 1'b1, 0);
+    ingress_threshold(0, 7, 0, 100, 0, 0, 1'b0, 0);
+    egress_threshold(1, 7, 1, 100, 0);
+    settle();
+
+    // min and headroom of pipeline 0 to 8191, then cells that would wrap a 13-bit sum
+    for (int n = 0; n < 8; n++) begin
+      send_cell(0, 1, 0, 0, 1, 0, 1023);
+      send_cell(0, 1, 0, 0, 2, 1, 1023);
+    end
+    foreach (edge_sizes[k]) begin
+      send_cell(0, 1, 0, 0, 1, 0, edge_sizes[k]);
+      send_cell(0, 1, 0, 0, 2, 1, edge_sizes[k]);
+    end
+
+    // shared of ingress pipeline 2 and egress pipeline 6 toward their dynamic limits
+    for (int n = 0; n < 1024; n++)
+      send_cell(2, 6, 4, 4, 3, 2, 1023);
+
+    // egress min of pipeline 7 to 1,048,575 from five sources
+    for (int n = 0; n < 1025; n++) begin
+      int port;
+      port = (n / 5) % 16;
+      send_cell(3 + n % 5, 7, 6, 6, port, spread_pg(port), 1023);
+    end
+    settle();
+
+    room = COUNT_LIMIT - model.eg_value(7, 6 * 16 + 6, 0);
+    if (room > 0 && room <= 1023)
+      send_cell(3, 7, 6, 6, 0, 0, int'(room));
+    send_cell(3, 7, 6, 6, 0, 0, 1, 1);
+    send_cell(3, 7, 6, 6, 0, 0, 1023, 1);
+    settle();
+
+    // exact edges of both dynamic limits once the sums have settled
+    for (int step = 0; step < 4; step++) begin
+      room = shared_room(0, 2, 3 * 8 + 2, COUNT_LIMIT, 15, COUNT_LIMIT);
+      if (room > 1023)
+        send_cell(2, 1, 0, 0, 3, 2, 1023);
+      else begin
+        if (room + 1 <= 1023)
+          send_cell(2, 1, 0, 0, 3, 2, int'(room) + 1);
+        if (room > 0)
+          send_cell(2, 1, 0, 0, 3, 2, int'(room));
+        send_cell(2, 1, 0, 0, 3, 2, 1);
+      end
+      room = shared_room(1, 6, 4 * 16 + 4, COUNT_LIMIT, 15, COUNT_LIMIT);
+      if (room > 1023)
+        send_cell(4, 6, 4, 4, 1, spread_pg(1), 1023);
+      else begin
+        if (room + 1 <= 1023)
+          send_cell(4, 6, 4, 4, 1, spread_pg(1), int'(room) + 1);
+        if (room > 0)
+          send_cell(4, 6, 4, 4, 1, spread_pg(1), int'(room));
+        send_cell(4, 6, 4, 4, 1, spread_pg(1), 1);
+      end
+      settle();
+    end
+
+    // A release of a cell that was never admitted credits ingress pipeline 0 and egress pipeline 1.
+    r = '0;
+    r[47:45] = 3'd0;
+    r[44:41] = 4'd7;
+    r[40:38] = 3'd0;
+    r[37:36] = 2'd0;
+    r[35] = 1'b0;
+    r[34:31] = 4'd7;
+    r[30:27] = 4'd1;
+    r[26:17] = 10'd5;
+    release_cell(1, r);
+    settle(100);
+    for (int p = 0; p < 8; p++)
+      send(p, config_word(5, 0, 0));
+    settle();
+    send_cell(0, 1, 7, 1, 7, 0, 100);
+    settle();
+    final_check();
+  endtask
+
+  // Pool size written below the shared use while it grows, then the dynamic limit over alpha codes.
+  task automatic test_pool_r11();
+    longint sum;
+    longint pool;
+    longint room;
+    int alphas [8];
+
+    start();
+    for (int p = 0; p < 8; p++) begin
+      for (int port = 0; port < 8; port++)
+        ingress_threshold(p, port, 0, 0, COUNT_LIMIT, 0, 1'b0, 7);
+      ingress_threshold(p, 10, 3, 8191, 0, 0, 1'b0, 7);
+      egress_threshold(p, 14, 0, COUNT_LIMIT, 0);
+      pool_size(p, 0, 3000);
+      pool_size(p, 1, COUNT_LIMIT);
+    end
+    settle();
+
+    for (int c = 0; c < 300; c++)
+      for (int p = 0; p < 8; p++) begin
+        if (p == 0 && c == 150)
+          pool_size(0, 0, 800);
+        if (p == 3 && c == 150)
+          pool_size(3, 1, 1000);
+        send_cell(p, (p + 1 + (c / 4) % 7) % 8, $urandom_range(0, 7), 0, $urandom_range(0, 7), 0,
+             $urandom_range(16, 64));
+      end
+    settle();
+    $display("FIGURE pool_overrun_units %0d", model.shared_sum(0) - 3000);
+    if (model.shared_sum(0) - 3000 > 8 * 10 * 1023)
+      bench_fail("ingress shared use passed its pool by more than the stated bound");
+
+    // one cell just over the limit, then one that fills it exactly
+    alphas = '{0, 3, 7, 11, 15, 2, 7, 13};
+    for (int p = 0; p < 8; p++) begin
+      int view;
+      view = (p < 5) ? 0 : 1;
+      sum = model.shared_sum(view);
+      pool = sum + (500 * 128 + (1 << alphas[p]) - 1) / (1 << alphas[p]);
+      if (pool > COUNT_LIMIT)
+        pool = COUNT_LIMIT;
+      if (view == 0)
+        ingress_threshold(p, 9, 1, 0, COUNT_LIMIT, 0, 1'b0, alphas[p]);
+      else
+        egress_threshold(p, 9, 2, 0, alphas[p]);
+      pool_size(p, view, int'(pool));
+    end
+    settle();
+    for (int p = 0; p < 8; p++) begin
+      if (p < 5) begin
+        room = shared_room(0, p, 9 * 8 + 1, model.in_pool[p], alphas[p], COUNT_LIMIT);
+        if (room >= 0 && room < 1023) begin
+          send_cell(p, p, 14, 0, 9, 1, int'(room) + 1);
+          send_cell(p, p, 14, 0, 9, 1, int'(room));
+        end
+      end
+      else begin
+        room = shared_room(1, p, 9 * 16 + 2, model.eg_pool[p], alphas[p], COUNT_LIMIT);
+        if (room >= 0 && room < 1023) begin
+          send_cell(p, p, 9, 2, 10, 3, int'(room) + 1);
+          send_cell(p, p, 9, 2, 10, 3, int'(room));
+        end
+      end
+    end
+    settle();
+    final_check();
+  endtask
+
+  // Cells of pipeline p against releases at dst, the release leading by lead cycles and the gap
+  // growing by one each step, so that one step meets in the cycle of the lookup.
+  task automatic sweep_offsets(int p, int dst, int lead, int dst_port_base, int queue, int port_base, int pg,
+                               bit egress);
+    int step;
+    step = 0;
+    while (release_pool[dst].size() > 0) begin
+      release_cell(dst, release_pool[dst].pop_front(), (step == 0 && lead > 0) ? lead : 0);
+      step++;
+    end
+    for (int k = 0; k < step; k++) begin
+      int gap;
+      gap = (k == 0) ? ((lead < 0) ? -lead : 0) : 1;
+      if (egress)
+        send_cell(p, dst, dst_port_base + k, queue, port_base, pg, 200, gap);
+      else
+        send_cell(p, dst, 14, 0, port_base + k, pg, 200, gap);
+    end
+  endtask
+
+  // Same-entry hazards: X, Y, X lookups, a lookup meeting a credit, and a credit queue kept full.
+  task automatic test_bypass_r1();
+    int desc_rate;
+    int release_rate;
+    int rollback_rate;
+
+    start();
+    for (int p = 0; p < 8; p++)
+      egress_threshold(p, 14, 0, COUNT_LIMIT, 0);
+    for (int g = 0; g < 4; g++) begin
+      ingress_threshold(0, 4 + g, (4 + g) % 4, 150, 0, 0, 1'b0, 0);
+      ingress_threshold(0, 8 + g, (8 + g) % 4, 1000, 0, 0, 1'b0, 0);
+      ingress_threshold(1, 4 + g, (4 + g) % 4, 150, 0, 0, 1'b0, 0);
+      ingress_threshold(1, 8 + g, ((8 + g) % 4) ^ 1, 1000, 0, 0, 1'b0, 0);
+      egress_threshold(2, g, g, 150, 0);
+      egress_threshold(2, 4 + g, g, 1000, 0);
+    end
+    ingress_threshold(3, 0, 0, 8191, 0, 0, 1'b0, 0);
+    ingress_threshold(4, 0, 0, 8191, 0, 0, 1'b0, 0);
+    settle();
+
+    // X, Y, X with 0 to 3 idle cycles between them, in one bank and across banks
+    for (int g = 0; g < 4; g++) begin
+      send_cell(0, 4, 14, 0, 4 + g, (4 + g) % 4, 100, 8);
+      send_cell(0, 4, 14, 0, 8 + g, (8 + g) % 4, 100, g);
+      send_cell(0, 4, 14, 0, 4 + g, (4 + g) % 4, 100, g);
+      send_cell(1, 4, 14, 0, 4 + g, (4 + g) % 4, 100, 8);
+      send_cell(1, 4, 14, 0, 8 + g, ((8 + g) % 4) ^ 1, 100, g);
+      send_cell(1, 4, 14, 0, 4 + g, (4 + g) % 4, 100, g);
+      send_cell(3, 2, g, g, 0, 0, 100, 8);
+      send_cell(3, 2, 4 + g, g, 0, 0, 100, g);
+      send_cell(3, 2, g, g, 0, 0, 100, g);
+    end
+    settle();
+    drain();
+
+    // lookup against credit: ingress in pipelines 5 to 7, egress in pipelines 0 and 1
+    for (int p = 5; p < 8; p++)
+      for (int k = 0; k < 15; k++)
+        ingress_threshold(p, k, 2, 300, 0, 0, 1'b0, 0);
+    for (int dst = 0; dst < 2; dst++)
+      for (int k = 0; k < 8; k++)
+        egress_threshold(dst, k, 1, 300, 0);
+    settle();
+    for (int p = 5; p < 8; p++)
+      for (int k = 0; k < 15; k++)
+        send_cell(p, 5 + (p - 4) % 3, 14, 0, k, 2, 200);
+    for (int k = 0; k < 8; k++) begin
+      send_cell(3, 0, k, 1, 0, 0, 200);
+      send_cell(4, 1, k, 1, 0, 0, 200);
+    end
+    settle();
+    sweep_offsets(5, 6, 20, 0, 0, 0, 2, 1'b0);
+    sweep_offsets(6, 7, 5, 0, 0, 0, 2, 1'b0);
+    sweep_offsets(7, 5, -10, 0, 0, 0, 2, 1'b0);
+    sweep_offsets(3, 0, 12, 0, 1, 0, 0, 1'b1);
+    sweep_offsets(4, 1, 4, 0, 1, 0, 0, 1'b1);
+    settle();
+    drain();
+
+    // one ingress bank of pipeline 4 takes a lookup every cycle while rollbacks and remote credits queue for it
+    for (int j = 0; j < 15; j++)
+      ingress_threshold(4, j, j % 4, 8191, 0, 0, 1'b0, 0);
+    settle();
+    for (int n = 0; n < 150; n++)
+      send_cell(4, 5, 14, 0, n % 15, (n % 15) % 4, 50);
+    settle();
+    while (release_pool[5].size() > 0)
+      release_cell(5, release_pool[5].pop_front());
+    for (int n = 0; n < 200; n++)
+      send_cell(4, 6, 13, 0, n % 15, (n % 15) % 4, 50);
+    clocks(20);
+    measure(120, desc_rate, release_rate, rollback_rate);
+    $display("FIGURE bank_stress_milli %0d", count_desc[4] * 1000 / 120);
+    settle();
+    final_check();
+  endtask
+
+  // Slow verdict links, then eight release links crediting one source pipeline.
+  task automatic test_backpressure();
+    start();
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    settle();
+    desc_low_cycles = 0;
+    release_low_cycles = 0;
+
+    for (int c = 0; c < 400; c++)
+      spread_cell(0, c % 8, 64);
+    for (int p = 1; p < 8; p++) begin
+      verdict_ready_pct[p] = $urandom_range(20, 80);
+      for (int c = 0; c < 250; c++) begin
+        int port;
+        port = $urandom_range(0, 15);
+        send_cell(p, $urandom_range(0, 7), $urandom_range(0, 7), 0, port, spread_pg(port), $urandom_range(1, 64),
+             $urandom_range(0, 2));
+      end
+    end
+    settle();
+
+    for (int p = 0; p < 8; p++) begin
+      verdict_ready_pct[p] = $urandom_range(30, 90);
+      for (int c = 0; c < 150; c++)
+        spread_cell(p, $urandom_range(0, 7), 64);
+    end
+    auto_release(0);
+    settle();
+    for (int p = 0; p < 8; p++)
+      verdict_ready_pct[p] = 100;
+    $display("FIGURE desc_ready_low_cycles %0d", desc_low_cycles);
+    $display("FIGURE release_ready_low_cycles %0d", release_low_cycles);
+    if (desc_low_cycles == 0)
+      bench_fail("descriptor links were never held back");
+    if (release_low_cycles == 0)
+      bench_fail("release links were never held back");
+    final_check();
+  endtask
+
+  function automatic void random_offers(int count);
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < count; n++) begin
+        desc_item_t item;
+        release_item_t offer;
+        item.data = {$urandom(), $urandom()};
+        item.gap = $urandom_range(0, 1);
+        desc_queue[p].push_back(item);
+        offer.data = {$urandom(), $urandom()};
+        offer.gap = $urandom_range(0, 1);
+        release_queue[p].push_back(offer);
+      end
+  endfunction
+
+  // Offers from the first cycle after reset, taken in the first cycle each link is ready.
+  task automatic first_access();
+    bit [47:0] r;
+    r = '0;
+    for (int p = 0; p < 8; p++) begin
+      r[47:45] = p[2:0];
+      send(p, config_word(5, 0, 0));
+      send_cell(p, (p + 1) % 8, 0, 0, 0, 0, 0);
+      send_cell(p, (p + 2) % 8, 1, 1, 1, 1, 10);
+      release_cell(p, r);
+    end
+    first_ready_check = 1'b1;
+  endtask
+
+  task automatic test_reset();
+    // random start, with traffic offered before and during a reset of minimum length
+    for (int p = 0; p < 8; p++)
+      verdict_ready_pct[p] = 50;
+    thru_toggle = 1'b1;
+    random_offers(40);
+    clocks(30);
+    rst_n = 1'b0;
+    model.reset();
+    clocks(RESET_CYCLES);
+    flush_bench();
+    defaults();
+    rst_n = 1'b1;
+    tracking = 1'b1;
+    first_access();
+    wait_ready();
+    settle();
+
+    // reset alone in mid-traffic
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    settle();
+    for (int c = 0; c < 200; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, $urandom_range(0, 7), 64);
+    auto_release(16, 20);
+    clocks($urandom_range(60, 120));
+    reset_dut(RESET_CYCLES);
+    first_access();
+    wait_ready();
+    settle();
+
+    // again with the verdict links held back, so that the trackers are full when reset comes
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    settle();
+    for (int p = 0; p < 8; p++) begin
+      verdict_ready_pct[p] = 30;
+      for (int c = 0; c < 100; c++)
+        spread_cell(p, $urandom_range(0, 7), 64);
+    end
+    auto_release(8);
+    clocks($urandom_range(40, 80));
+    reset_dut(RESET_CYCLES);
+    first_access();
+    wait_ready();
+    settle();
+    thru_toggle = 1'b0;
+
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    for (int c = 0; c < 60; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, $urandom_range(0, 7), 64);
+    settle();
+    final_check();
+  endtask
+
+  // Size-0 cells, no-operation targets, the staging register and the class ladders.
+  task automatic test_rules();
+    bit [63:0] word;
+
+    start();
+    for (int p = 0; p < 8; p++) begin
+      send_cell(p, (p + 3) % 8, 5, 5, 5, 5, 0);
+      send(p, config_word(5, 0, 0));
+      send(p, config_word(6, 0, 0));
+      send(p, config_word(7, 0, 0));
+      egress_threshold(p, 14, 0, COUNT_LIMIT, 0);
+      pool_size(p, 0, COUNT_LIMIT);
+    end
+    settle();
+
+    // one staged low half serves two words, which then differ only in their high halves
+    word = '0;
+    word[12:0] = 13'd100;
+    word[32:13] = 20'd300;
+    word[45:33] = 13'd250;
+    word[50:47] = 4'd7;
+    send(0, config_word(0, 0, word[31:0]));
+    send(0, config_word(1, 2 * 8 + 3, word[63:32]));
+    word[46] = 1'b1;
+    send(0, config_word(1, 3 * 8 + 4, word[63:32]));
+    settle();
+    for (int n = 0; n < 12; n++) begin
+      send_cell(0, 0, 14, 0, 2, 3, 60);
+      send_cell(0, 0, 14, 0, 3, 4, 60);
+    end
+
+    for (int p = 1; p < 8; p++)
+      ingress_threshold(p, p, 1, 100 + p * 50, 300 + p * 100, 400, p % 2, 7);
+    settle();
+    for (int p = 1; p < 8; p++)
+      for (int n = 0; n < 24; n++)
+        send_cell(p, p, 14, 0, p, 1, $urandom_range(1, 120));
+
+    // egress ladder in pipeline 2, fed by pipeline 2 alone so that its sum is exact
+    egress_threshold(2, 3, 3, 150, 7);
+    pool_size(2, 1, 600);
+    ingress_threshold(2, 12, 0, 8191, 0, 0, 1'b0, 0);
+    for (int n = 0; n < 16; n++)
+      send_cell(2, 2, 3, 3, 12, 0, $urandom_range(20, 80), 12);
+    settle();
+    final_check();
+  endtask
+
+  // Functional operation after a pass through shift and capture and a reset.
+  task automatic test_test_mode();
+    start();
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    settle();
+    for (int c = 0; c < 80; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, $urandom_range(0, 7), 64);
+    auto_release(0);
+    settle();
+
+    tracking = 1'b0;
+    test_mode = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      scan_en = (k % 2 == 0);
+      for (int n = 0; n < 40; n++) begin
+        scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+        @(negedge clk);
+      end
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    model.reset();
+    reset_dut(RESET_CYCLES);
+    wait_ready();
+
+    open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+    for (int p = 0; p < 8; p++)
+      pool_size(p, 1, COUNT_LIMIT);
+    for (int c = 0; c < 100; c++)
+      for (int p = 0; p < 8; p++)
+        spread_cell(p, $urandom_range(0, 7), 64);
+    auto_release(8);
+    settle();
+    final_check();
+  endtask
+
+  // Random thresholds near the traffic, random links and releases.
+  task automatic test_random();
+    int ports [8][$];
+    int pgs [8][$];
+
+    start();
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 12; k++) begin
+        int port;
+        int pg;
+        port = $urandom_range(0, 14);
+        pg = $urandom_range(0, 7);
+        ports[p].push_back(port);
+        pgs[p].push_back(pg);
+        ingress_threshold(p, port, pg, $urandom_range(0, 2000), $urandom_range(0, 5000), $urandom_range(0, 1000),
+                          $urandom_range(0, 1), $urandom_range(4, 10));
+      end
+      for (int k = 0; k < 3; k++)
+        egress_threshold(p, k, k, $urandom_range(0, 3000), $urandom_range(4, 10));
+      pool_size(p, 0, $urandom_range(2000, 60000));
+      pool_size(p, 1, $urandom_range(0, 60000));
+    end
+    settle();
+
+    for (int p = 0; p < 8; p++) begin
+      verdict_ready_pct[p] = $urandom_range(50, 100);
+      for (int c = 0; c < 400; c++) begin
+        int k;
+        k = $urandom_range(0, 11);
+        send_cell(p, $urandom_range(0, 7), $urandom_range(0, 3), $urandom_range(0, 3), ports[p][k], pgs[p][k],
+             $urandom_range(0, 300), $urandom_range(0, 2));
+        if (c % 97 == 50) begin
+          k = $urandom_range(0, 11);
+          ingress_threshold(p, ports[p][k], pgs[p][k], $urandom_range(0, 2000), $urandom_range(0, 5000),
+                            $urandom_range(0, 1000), $urandom_range(0, 1), $urandom_range(4, 10));
+        end
+        if (c % 131 == 70)
+          egress_threshold(p, c % 3, c % 3, $urandom_range(0, 3000), $urandom_range(4, 10));
+      end
+    end
+    auto_release($urandom_range(0, 40), $urandom_range(0, 30));
+    settle();
+    final_check();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "classes": test_classes_r2();
+      "contention": test_contention_r5();
+      "config": test_config_r3();
+      "saturation": test_saturation_r4();
+      "pool": test_pool_r11();
+      "bypass": test_bypass_r1();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "rules": test_rules();
+      "test_mode": test_test_mode();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    cycle = 0;
+    bench_errors = 0;
+    tracking = 1'b0;
+    measuring = 1'b0;
+    rst_n = 1'b1;
+    prev_rst_n = 1'b1;
+    reset_fall = -1000;
+    reset_rise = -1000;
+    desc_since_reset = 1'b0;
+    first_ready_check = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    desc_valid = '0;
+    desc_data = '0;
+    verdict_ready = '0;
+    release_valid = '0;
+    release_data = '0;
+    thru_in = '0;
+    thru_toggle = 1'b0;
+    thru_phase = 1'b0;
+    thru_known = 0;
+    thru_past1 = '0;
+    thru_past2 = '0;
+    desc_low_cycles = 0;
+    release_low_cycles = 0;
+    for (int p = 0; p < 8; p++) begin
+      tag_next[p] = 9'(p * 64);
+      verdict_held[p] = 1'b0;
+      verdict_last[p] = '0;
+      release_from_pool[p] = 1'b0;
+      count_desc[p] = 0;
+      count_release[p] = 0;
+      count_rollback[p] = 0;
+    end
+    defaults();
+    begin
+      int seed;
+      if ($value$plusargs("seed=%d", seed))
+        void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    max_cycles = 40000;
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    $display("test %s, clock period %0.3f ns", test_name, period_ns);
+
+    run_test(test_name);
+    finish();
+  end
+
+endmodule
