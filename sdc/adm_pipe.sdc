@@ -1,0 +1,146 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+# Sign-off names its mode in SIGNOFF_MODE (func, shift or capture). The flow leaves it unset and gets
+# every mode at once, with test_mode and scan_en free, so that repair sees the paths of all three.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+if {$sdc_mode ni {flow func shift capture}} {
+  error "adm_pipe.sdc: unknown mode $sdc_mode"
+}
+
+set core_period 1250
+set shift_period 5000
+
+# CORE CLOCK
+if {$sdc_mode ne "shift"} {
+  create_clock -name clk -period $core_period [get_ports {clk_g0 clk_g1 clk_g2 clk_g3}]
+  set_clock_uncertainty -setup 40 [get_clocks clk]
+  set_clock_uncertainty -hold 10 [get_clocks clk]
+}
+
+# SHIFT CLOCKS
+if {$sdc_mode in {flow shift}} {
+  for {set group 0} {$group < 4} {incr group} {
+    set rise [expr {$group * $core_period}]
+    create_clock -name shift_ph$group -period $shift_period \
+      -waveform [list $rise [expr {$rise + $core_period / 2}]] -add [get_ports clk_g$group]
+    set_clock_uncertainty -setup 150 [get_clocks shift_ph$group]
+    set_clock_uncertainty -hold 10 [get_clocks shift_ph$group]
+  }
+}
+
+# The core clock and the shift clocks share the group clock ports but never run together.
+if {$sdc_mode eq "flow"} {
+  set_clock_groups -physically_exclusive -group clk -group {shift_ph0 shift_ph1 shift_ph2 shift_ph3}
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The memory macros have a typical view only, so they take twice the derate.
+set typical_macros [get_lib_cells {*/fakeregfile_32x46 */fakeregfile_64x64 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $typical_macros
+set_timing_derate -late -cell_delay 1.10 $typical_macros
+
+# TEST MODE CASE ANALYSIS
+# test_mode is fixed in every sign-off mode, and scan_en only in func.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+if {$sdc_mode in {shift capture}} {
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# In shift the scan enable is held at the scan flops' own pins. Holding it at the port would also hold the
+# functional clock gates' test pins at 1, and the timer passes no edge through such a gate.
+if {$sdc_mode eq "shift"} {
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  if {[llength $scan_flops]} {
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  }
+}
+
+# DRIVERS AND LOADS
+# Timing views are written without the driving cell, which would otherwise count in every arc.
+if {![info exists ::env(SDC_FOR_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# PORT BUDGETS
+# Every partition pin is registered. The partition keeps 250 ps of each core cycle and leaves the rest
+# to the top, whose wires run from the die edge or the crossbar to the spine edge.
+set functional_delay 1000
+set functional_inputs [get_ports -filter "direction == input" {
+  rst_n pipe_id* desc_valid desc_data* verdict_ready release_valid release_data*
+  req_out_credit req_in_* ans_in_* crd_out_credit crd_in_valid crd_in_data* occ_in*
+}]
+set functional_outputs [get_ports -filter "direction == output" {
+  desc_ready verdict_valid verdict_data* release_ready req_out_valid req_out_dst* req_out_data*
+  req_in_credit ans_out_* crd_out_valid crd_out_dst* crd_out_data* crd_in_credit occ_out*
+}]
+
+# Scan data gets 1 ns of the top's wires at the core clock and 2 ns at the shift clock.
+set scan_delay 1000
+set scan_shift_delay 3000
+
+# The scan enable and test mode fan out through the top and again through the partition.
+set test_delay 750
+set test_inputs [get_ports {scan_en test_mode}]
+
+# FUNCTIONAL AND CAPTURE PORTS
+if {$sdc_mode ne "shift"} {
+  set core [at_mean_arrival clk]
+  set_input_delay {*}$core -max $functional_delay $functional_inputs
+  set_input_delay {*}$core -min 0 $functional_inputs
+  set_output_delay {*}$core -max $functional_delay $functional_outputs
+  set_output_delay {*}$core -min 0 $functional_outputs
+  set_input_delay {*}$core -max $scan_delay [get_ports scan_in*]
+  set_input_delay {*}$core -min 0 [get_ports scan_in*]
+  set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
+  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+  set_input_delay {*}$core -max $test_delay $test_inputs
+  set_input_delay {*}$core -min 0 $test_inputs
+}
+
+# SHIFT PORTS
+# Each port is timed against the shift clock of the stagger group whose registers it meets. Chain c
+# lies in group c/4.
+if {$sdc_mode in {flow shift}} {
+  set added [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
+  set port_groups {
+    0 {desc_valid desc_data* desc_ready}
+    1 {req_in_*}
+    2 {verdict_* pipe_id*}
+    3 {rst_n release_* req_out_* ans_* crd_* occ_*}
+  }
+  for {set group 0} {$group < 4} {incr group} {
+    set shift($group) [at_mean_arrival shift_ph$group]
+  }
+  foreach {group patterns} $port_groups {
+    set inputs [get_ports -filter "direction == input" $patterns]
+    set outputs [get_ports -filter "direction == output" $patterns]
+    set_input_delay {*}$shift($group) {*}$added -max $functional_delay $inputs
+    set_input_delay {*}$shift($group) {*}$added -min 0 $inputs
+    set_output_delay {*}$shift($group) {*}$added -max $functional_delay $outputs
+    set_output_delay {*}$shift($group) {*}$added -min 0 $outputs
+  }
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set group [expr {$chain / 4}]
+    set_input_delay {*}$shift($group) {*}$added -max $scan_shift_delay [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$shift($group) {*}$added -min 0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$shift($group) {*}$added -max $scan_shift_delay [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$shift($group) {*}$added -min 0 [get_ports "scan_out\[$chain\]"]
+  }
+  set_input_delay {*}$shift(0) {*}$added -max $test_delay $test_inputs
+  set_input_delay {*}$shift(0) {*}$added -min 0 $test_inputs
+}
