@@ -1,0 +1,138 @@
+# Placement flow of the partition and the top, on OpenROAD-flow-scripts.
+# A stage reruns when the content of its inputs changes: each stage has a hash
+# stamp that is rewritten only when the hash of its own inputs and of the
+# stage before it differs, and the stage's database depends on that stamp.
+
+ADM_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ADM_BUILD ?= $(ADM_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PNR_BUILD  = $(ADM_BUILD)/pnr
+PNR_CORES ?= 4
+
+include $(ADM_ROOT)/tools/pnr.mk
+
+# Inputs from synthesis. The views of the partition for the top are read from
+# an SDC without set_driving_cell, whose slow-corner cell would be counted
+# into every arc.
+PIPE_NETLIST ?= $(ADM_BUILD)/syn/adm_pipe/synth.v
+PIPE_SDC     ?= $(ADM_ROOT)/sdc/adm_pipe.sdc
+TOP_NETLIST  ?= $(ADM_BUILD)/syn/adm_top/synth.v
+TOP_SDC      ?= $(ADM_ROOT)/sdc/adm_top.sdc
+
+# The platform sets DONT_USE_CELLS itself, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Extra settings for every flow call, such as hooks left out for a trial.
+PNR_ORFS_ARGS ?=
+
+FLOW_SCRIPTS = $(ADM_ROOT)/flow/scripts
+
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ADM_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(PNR_BUILD)/$(1) \
+  ADM_ROOT=$(ADM_ROOT) ADM_BUILD=$(ADM_BUILD) \
+  NUM_CORES=$(PNR_CORES) \
+  DONT_USE_CELLS="$(PNR_DONT_USE)" \
+  $(PNR_ORFS_ARGS) $(2)
+endef
+
+# $(1) stamp, $(2) stamp of the stage before, $(3) input files
+define stamp
+mkdir -p $(dir $(1))
+{ cat $(2) $(3); echo "$(PNR_DONT_USE) $(PNR_ORFS_ARGS)"; } | sha256sum > $(1).new
+cmp -s $(1).new $(1) || mv $(1).new $(1)
+rm -f $(1).new
+endef
+
+.PHONY: pnr-force
+pnr-force:
+
+# STAGES OF ONE LEVEL
+
+# $(1) short name (pipe, top), $(2) design, $(3) netlist, $(4) SDC, $(5) extra
+# inputs of the first stage, $(6) floorplan script, $(7) grid script, $(8) pin
+# script
+define level_stages
+$(1)_DIR     = $(PNR_BUILD)/$(2)
+$(1)_RESULTS = $$($(1)_DIR)/results/asap7/$(2)/base
+$(1)_STAMPS  = $$($(1)_DIR)/stamps
+
+$$($(1)_STAMPS)/synth.hash: pnr-force
+	@$$(call stamp,$$@,,$(3) $(4) $(5) $(ADM_ROOT)/flow/$(2)/config.mk $(ADM_ROOT)/flow/outline.mk $(ADM_ROOT)/tools/pnr.mk)
+$$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/$(6) $(FLOW_SCRIPTS)/tapcell.tcl $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl))
+$$($(1)_STAMPS)/grid.hash: $$($(1)_STAMPS)/floorplan.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/$(7) $(FLOW_SCRIPTS)/$(8))
+$$($(1)_STAMPS)/global_place.hash: $$($(1)_STAMPS)/grid.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl))
+$$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/global_place.hash pnr-force
+	@$$(call stamp,$$@,$$<,)
+$$($(1)_STAMPS)/report.hash: $$($(1)_STAMPS)/place.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/report_placed.tcl)
+
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.hash
+	mkdir -p $$($(1)_RESULTS)
+	cp $(3) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $(4) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs,$(2),do-1_synth)
+
+$$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_STAMPS)/floorplan.hash $$($(1)_RESULTS)/1_synth.odb
+	$$(call orfs,$(2),do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell)
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/grid.hash $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb
+	$$(call orfs,$(2),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place.hash $$($(1)_RESULTS)/2_floorplan.odb
+	$$(call orfs,$(2),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.hash $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$(call orfs,$(2),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+$$($(1)_DIR)/placed.def: $$($(1)_STAMPS)/report.hash $$($(1)_RESULTS)/3_place.odb
+	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
+	  REPORT_STAGE=3_place REPORT_DIR=$$($(1)_DIR))
+
+$$($(1)_DIR)/layout.png: $$($(1)_DIR)/placed.def $(FLOW_SCRIPTS)/picture.tcl
+	PICTURE_VIEWS=$$($(1)_DIR)/views.txt PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW_SCRIPTS)/picture.tcl
+
+.PHONY: $(1)-floorplan $(1)-grid $(1)-global-place $(1)-place $(1)-picture
+$(1)-floorplan: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb
+$(1)-grid: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
+$(1)-place: $$($(1)_DIR)/placed.def
+$(1)-picture: $$($(1)_DIR)/layout.png
+endef
+
+# PARTITION
+
+$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl))
+
+# Views of the placed partition for the top, each corner in a session of its
+# own so that the fast view doesn't take the slow corner's clock-to-output.
+PIPE_VIEWS = $(pipe_DIR)/views
+
+$(pipe_STAMPS)/views.hash: $(pipe_STAMPS)/place.hash pnr-force
+	@$(call stamp,$@,$<,)
+
+$(PIPE_VIEWS)/adm_pipe.lef: $(pipe_STAMPS)/views.hash $(pipe_RESULTS)/3_place.odb
+	cp $(pipe_RESULTS)/3_place.odb $(pipe_RESULTS)/3_place_views.odb
+	cp $(PIPE_SDC) $(pipe_RESULTS)/3_place_views.sdc
+	$(call orfs,adm_pipe,do-generate_abstract ABSTRACT_SOURCE=3_place_views CORNERS=slow SDC_FOR_VIEWS=1)
+	$(call orfs,adm_pipe,do-generate_abstract ABSTRACT_SOURCE=3_place_views CORNERS=fast SDC_FOR_VIEWS=1)
+	mkdir -p $(PIPE_VIEWS)
+	cp $(pipe_RESULTS)/adm_pipe_slow.lib $(pipe_RESULTS)/adm_pipe_fast.lib $(PIPE_VIEWS)/
+	cp $(pipe_RESULTS)/adm_pipe.lef $(PIPE_VIEWS)/adm_pipe.lef
+
+.PHONY: pipe-views
+pipe-views: $(PIPE_VIEWS)/adm_pipe.lef
+
+# TOP
+
+PIPE_VIEW_FILES = $(PIPE_VIEWS)/adm_pipe.lef $(PIPE_VIEWS)/adm_pipe_slow.lib $(PIPE_VIEWS)/adm_pipe_fast.lib
+
+$(eval $(call level_stages,top,adm_top,$(TOP_NETLIST),$(TOP_SDC),$(PIPE_VIEW_FILES),floorplan_top.tcl,pdn_top.tcl,pins_top.tcl))
+
+$(top_STAMPS)/synth.hash: $(PIPE_VIEWS)/adm_pipe.lef

@@ -1,0 +1,25 @@
+# LAYOUT PICTURE
+
+set views [open $::env(PICTURE_VIEWS)]
+foreach line [split [read $views] "\n"] {
+  if {[lindex $line 0] eq "lef"} {
+    read_lef [lindex $line 1]
+  }
+}
+close $views
+read_def $::env(PICTURE_DEF)
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Rows" visible false
+gui::set_display_controls "Tracks/*" visible false
+
+# Without a window the view has no size yet, so the area is given.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+set resolution [expr {[lindex $area 2] / $::env(PICTURE_WIDTH)}]
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
+exit
