@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+
+ADM_ROOT  := $(abspath .)
+ADM_BUILD := $(ADM_ROOT)/build
+SIGNOFF_CORES ?= 8
+
+include tools/tools.mk
+include flow/flow.mk
+include protocol/model.mk
+
+.PHONY: all check bench mutants early syn place signoff handoff clean
+
+all: place
+
+# CI SUITE
+# The test command named in the README. Each step writes its own verdict line,
+# and the suite ends with a count of passed and failed steps.
+check:
+	checks/run_suite
+
+# FUNCTION
+bench:
+	signoff run signoff/adm_pipe.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/adm_pipe.bench
+	signoff run signoff/adm_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/adm_top.bench
+
+mutants:
+	signoff run signoff/adm_top.toml --only bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/adm_top.mutants
+
+# LAYOUT
+syn: syn-pipe syn-top
+
+place: pipe-place
+
+# EARLY CONSTRAINT CHECK
+early: pipe-place syn-top
+	signoff run signoff/adm_pipe.toml --early build/pnr/adm_pipe/placed.def -j $(SIGNOFF_CORES) --out build/signoff/adm_pipe.early
+	signoff run signoff/adm_top.toml --early build/syn/adm_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/adm_top.early
+
+# SIGN-OFF
+signoff:
+	signoff run signoff/adm_pipe.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/adm_top.toml -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/syn build/pnr build/signoff build/protocol

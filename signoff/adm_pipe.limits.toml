@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 50000
+
+[limits]
+ir_drop_pct = 0.4
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+corner = "SS"
+
+[power.macro_mw]
+fakeregfile_32x46 = 2.0
+fakeregfile_64x64 = 2.0
+fakeram7_128x64 = 1.2
+fakeram7_256x32 = 1.2
+
+[[timing.clock]]
+name = "shift_ph*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.150]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]

@@ -1,0 +1,51 @@
+include = "signoff/adm_top.limits.toml"
+design = "designs/adm_top.json"
+
+[files]
+synth = "build/syn/adm_top/synth.v"
+def = "build/pnr/adm_top/final/adm_top.def"
+gds = "build/pnr/adm_top/final/adm_top.gds"
+
+# MACROS
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/adm_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/adm_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/adm_top.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PARTITION
+[[macro]]
+name = "adm_pipe"
+lef = "build/pnr/adm_pipe/final/adm_pipe.lef"
+gds = "build/pnr/adm_pipe/final/adm_pipe.gds"
+lib = { slow = "build/pnr/adm_pipe/final/adm_pipe_slow.lib", fast = "build/pnr/adm_pipe/final/adm_pipe_fast.lib" }
