@@ -1,12 +1,14 @@
-# laypnr -exit tools/eq_netlist.tcl, with EQ_DATABASE and EQ_NETLIST set
-read_db $::env(EQ_DATABASE)
+# laypnr -exit tools/write_netlist.tcl, with NETLIST_DATABASE and NETLIST_FILE set, and NETLIST_DROP_PORTS
+# (a pattern) for ports to leave out
+read_db $::env(NETLIST_DATABASE)
 set block [ord::get_db_block]
 
-# The scan outputs are checked by the shift simulation, not here.
-foreach bterm [$block getBTerms] {
-  if {[string match {scan_out*} [$bterm getName]]} {
-    odb::dbBTerm_destroy $bterm
+if {[info exists ::env(NETLIST_DROP_PORTS)]} {
+  foreach bterm [$block getBTerms] {
+    if {[string match $::env(NETLIST_DROP_PORTS) [$bterm getName]]} {
+      odb::dbBTerm_destroy $bterm
+    }
   }
 }
 
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(EQ_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_FILE)
