@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 8
 include tools/tools.mk
 include flow/flow.mk
 include protocol/model.mk
+include tools/checks.mk
 
 .PHONY: all check bench mutants early syn place signoff handoff clean
 
