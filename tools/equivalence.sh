@@ -6,6 +6,9 @@ database=$2
 stages=$3
 out_dir=$4
 budget=$5
+gatesyn=${GATESYN:-gatesyn}
+laypnr=${LAYPNR:-laypnr}
+eqcheck=${EQCHECK:-eqcheck}
 
 # eqcheck refuses paths through links and inputs in its own folder.
 mkdir -p "$out_dir/inputs"
@@ -42,12 +45,19 @@ else
   clocks="['clk_g0', 'clk_g1', 'clk_g2', 'clk_g3']"
   control_rule=off
 fi
-gatesyn ref --top "$level" $lib_flags $box_flags --remove-port scan_out \
+"$gatesyn" ref --top "$level" $lib_flags $box_flags --remove-port scan_out \
   --findings "$inputs/reference.findings" -o "$inputs/reference.v" rtl/*.sv
 
+# Where the RTL leaves a value open (a read past the end of an array, an x), the netlist may take any value.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$inputs/reference.findings"; then
+  golden_x=dont_care
+fi
+
 # CANDIDATE
-EQ_DATABASE=$(realpath "$database") EQ_NETLIST=$inputs/netlist.v \
-  laypnr -exit tools/eq_netlist.tcl > "$out_dir/netlist.log" 2>&1
+# The scan outputs are left to the shift simulation.
+NETLIST_DATABASE=$(realpath "$database") NETLIST_FILE=$inputs/netlist.v NETLIST_DROP_PORTS='scan_out*' \
+  "$laypnr" -exit tools/write_netlist.tcl > "$out_dir/netlist.log" 2>&1
 
 # JOB
 lib_list=$(for lib in $libs $macros; do printf "'%s', " "$lib"; done | sed 's/, $//')
@@ -59,7 +69,7 @@ verilog_design1_top: '$level'
 verilog_design2_top: '$level'
 liberty_files: [$lib_list]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: $clocks
 control_rule: $control_rule
@@ -72,4 +82,4 @@ log_file: 'eqcheck.log'
 JOB
 
 cd "$out_dir"
-eqcheck --config job.yaml
+"$eqcheck" --config job.yaml

@@ -1,5 +1,5 @@
-# Run from the repository root: gatesyn tools/synth.tcl LEVEL OUT_DIR [THREADS]
-lassign $argv level out_dir threads
+# Run from the repository root: gatesyn tools/synth.tcl LEVEL OUT_DIR [THREADS [PARTITION_LIB]]
+lassign $argv level out_dir threads partition_lib
 if {$level ni {adm_pipe adm_top}} {
   error "synth.tcl: level must be adm_pipe or adm_top, not '$level'"
 }
@@ -25,6 +25,12 @@ foreach vt {RVT LVT SLVT} {
 set macros {fakeregfile_32x46 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32}
 foreach macro $macros {
   lappend libs $platform/lib/NLDM/$macro.lib
+}
+
+# The top reads the placed partition's slow view where there is one; without it the partition is a black
+# box whose pins get guessed times.
+if {$partition_lib ne ""} {
+  lappend libs $partition_lib
 }
 read_liberty {*}$libs
 
