@@ -32,11 +32,12 @@ if {$sdc_mode in {flow shift}} {
   }
 }
 
-# The core clock and the shift clocks share the group clock ports but never run together.
 if {$sdc_mode eq "flow"} {
+  # The core clock and the shift clocks share the group clock ports but never run together.
   set_clock_groups -physically_exclusive -group clk -group {shift_ph0 shift_ph1 shift_ph2 shift_ph3}
 }
 
+# PROPAGATED CLOCKS AFTER THE TREE
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -51,20 +52,22 @@ set_timing_derate -early -cell_delay 0.90 $typical_macros
 set_timing_derate -late -cell_delay 1.10 $typical_macros
 
 # TEST MODE CASE ANALYSIS
-# test_mode is fixed in every sign-off mode, and scan_en only in func.
+# test_mode is fixed in every sign-off mode, and scan_en only in func. In capture scan_en stays free, so that
+# its paths and those of the scan inputs are timed at the core clock.
 if {$sdc_mode eq "func"} {
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  # Functional operation: no test logic is active.
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 if {$sdc_mode in {shift capture}} {
+  # Both test modes run with the test clock controller in charge.
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# In shift the scan enable is held at the scan flops' own pins. Holding it at the port would also hold the
-# functional clock gates' test pins at 1, and the timer passes no edge through such a gate.
 if {$sdc_mode eq "shift"} {
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
   if {[llength $scan_flops]} {
+    # In shift the scan enable is held at the scan flops' own pins. Holding it at the port would also
+    # hold the functional clock gates' test pins at 1, and the timer passes no edge through such a gate.
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
   }
 }
@@ -93,9 +96,10 @@ set functional_outputs [get_ports -filter "direction == output" {
 set scan_delay 1000
 set scan_shift_delay 3000
 
-# The scan enable and test mode fan out through the top and again through the partition.
-set test_delay 750
-set test_inputs [get_ports {scan_en test_mode}]
+# The scan enable comes from a register of the top's test clock controller, so the top needs only its
+# clock-to-output and wires. test_mode comes from the top's port, with the port budget before the wires.
+set scan_enable_delay 500
+set test_mode_delay 750
 
 # FUNCTIONAL AND CAPTURE PORTS
 if {$sdc_mode ne "shift"} {
@@ -108,8 +112,10 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}$core -min 0 [get_ports scan_in*]
   set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
-  set_input_delay {*}$core -max $test_delay $test_inputs
-  set_input_delay {*}$core -min 0 $test_inputs
+  set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -max $test_mode_delay [get_ports test_mode]
+  set_input_delay {*}$core -min 0 [get_ports test_mode]
 }
 
 # SHIFT PORTS
@@ -119,9 +125,9 @@ if {$sdc_mode in {flow shift}} {
   set added [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
   set port_groups {
     0 {desc_valid desc_data* desc_ready}
-    1 {req_in_*}
+    1 {req_in_* occ_*}
     2 {verdict_* pipe_id*}
-    3 {rst_n release_* req_out_* ans_* crd_* occ_*}
+    3 {rst_n release_* req_out_* ans_* crd_*}
   }
   for {set group 0} {$group < 4} {incr group} {
     set shift($group) [at_mean_arrival shift_ph$group]
@@ -141,6 +147,8 @@ if {$sdc_mode in {flow shift}} {
     set_output_delay {*}$shift($group) {*}$added -max $scan_shift_delay [get_ports "scan_out\[$chain\]"]
     set_output_delay {*}$shift($group) {*}$added -min 0 [get_ports "scan_out\[$chain\]"]
   }
-  set_input_delay {*}$shift(0) {*}$added -max $test_delay $test_inputs
-  set_input_delay {*}$shift(0) {*}$added -min 0 $test_inputs
+  set_input_delay {*}$shift(0) {*}$added -max $scan_enable_delay [get_ports scan_en]
+  set_input_delay {*}$shift(0) {*}$added -min 0 [get_ports scan_en]
+  set_input_delay {*}$shift(0) {*}$added -max $test_mode_delay [get_ports test_mode]
+  set_input_delay {*}$shift(0) {*}$added -min 0 [get_ports test_mode]
 }

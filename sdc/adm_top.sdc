@@ -21,14 +21,14 @@ set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # GATED COPIES OF THE CORE CLOCK
-# A clock defined on a pin stops the clocks from upstream there. So where the flow puts a shift clock on a
-# stagger gate's output, it puts a copy of clk beside it, and times the registers behind the gate at both.
 set group_gates {}
 for {set group 0} {$group < 4} {incr group} {
   lappend group_gates [get_pins [list "*u_gate_top_g$group.*/GCLK" "*u_gate_pipe?_g$group.*/GCLK"]]
 }
 if {$sdc_mode eq "flow"} {
   for {set group 0} {$group < 4} {incr group} {
+    # A clock defined on a pin stops the clocks from upstream there. So where the flow puts a shift clock
+    # on a stagger gate's output, a copy of clk goes beside it, and the registers behind see both.
     create_generated_clock -name core_g$group -source [get_ports clk] -master_clock clk \
       -divide_by 1 -add [lindex $group_gates $group]
     set_clock_uncertainty -setup 40 [get_clocks core_g$group]
@@ -37,12 +37,12 @@ if {$sdc_mode eq "flow"} {
 }
 
 # SHIFT CLOCKS
-# In shift each stagger gate passes one core pulse in four, in its group's phase: edges 1, 2 and 9 of clk,
-# moved on by two edges per group. Group k's gates are those of the top and of every partition.
 if {$sdc_mode in {flow shift}} {
   set added [expr {$sdc_mode eq "flow" ? "-add" : ""}]
   for {set group 0} {$group < 4} {incr group} {
     set edges [list [expr {1 + 2 * $group}] [expr {2 + 2 * $group}] [expr {9 + 2 * $group}]]
+    # In shift each stagger gate passes one core pulse in four, in its group's phase: edges 1, 2 and 9 of
+    # clk, moved on by two edges per group. Group k's gates are those of the top and of every partition.
     create_generated_clock -name shift_ph$group -source [get_ports clk] -master_clock clk \
       -edges $edges {*}$added [lindex $group_gates $group]
     set_clock_uncertainty -setup 150 [get_clocks shift_ph$group]
@@ -50,12 +50,13 @@ if {$sdc_mode in {flow shift}} {
   }
 }
 
-# The gated copies and the shift clocks share the gate outputs but never run together.
 if {$sdc_mode eq "flow"} {
+  # The gated copies and the shift clocks share the gate outputs but never run together.
   set_clock_groups -physically_exclusive -group {core_g0 core_g1 core_g2 core_g3} \
     -group {shift_ph0 shift_ph1 shift_ph2 shift_ph3}
 }
 
+# PROPAGATED CLOCKS AFTER THE TREE
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -65,22 +66,24 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # TEST MODE CASE ANALYSIS
-# test_mode is fixed in every sign-off mode, and scan_en only in func.
+# test_mode is fixed in every sign-off mode, and scan_en only in func. In capture scan_en stays free, so that
+# its paths and those of the scan inputs are timed at the core clock.
 if {$sdc_mode eq "func"} {
-  set_case_analysis 0 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  # Functional operation: no test logic is active.
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
 }
 if {$sdc_mode in {shift capture}} {
+  # Both test modes run with the test clock controller in charge.
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# The scan flops' enable comes from a register of the test clock controller, so it is held at their own
-# pins. In shift it must not be held further up, since that would also hold the functional clock gates'
-# test pins at 1, and the timer passes no edge through such a gate.
 if {$sdc_mode in {func shift}} {
   set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
   if {[llength $scan_flops]} {
     set scan_enable [expr {$sdc_mode eq "shift" ? 1 : 0}]
+    # The scan flops' enable comes from a register of the test clock controller, so it is held at their
+    # own pins. In shift it must not be held further up, since that would also hold the functional clock
+    # gates' test pins at 1, and the timer passes no edge through such a gate.
     set_case_analysis $scan_enable [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
   }
 }
