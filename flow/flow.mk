@@ -1,9 +1,7 @@
-# Placement flow of the partition and the top, on OpenROAD-flow-scripts.
-# A stage reruns when the content of its inputs changes: each stage has a hash
-# stamp that is rewritten only when the hash of its own inputs and of the
-# stage before it differs, and the stage's database depends on that stamp.
+# SETTINGS
 
-ADM_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+PNR_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+ADM_ROOT  ?= $(abspath $(dir $(PNR_MAKEFILE))..)
 ADM_BUILD ?= $(ADM_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
 PNR_BUILD  = $(ADM_BUILD)/pnr
@@ -23,7 +21,7 @@ TOP_SDC      ?= $(ADM_ROOT)/sdc/adm_top.sdc
 # DFFHQx4 has no scan twin.
 PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# Extra settings for every flow call, such as hooks left out for a trial.
+# Further settings for every flow call, given on the command line.
 PNR_ORFS_ARGS ?=
 
 FLOW_SCRIPTS = $(ADM_ROOT)/flow/scripts
@@ -38,10 +36,22 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(PNR_ORFS_ARGS) $(2)
 endef
 
+# STAGE STAMPS
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds a hash of its inputs, its steps and the stamp of the stage
+# before, and is rewritten only when that hash differs, so the stage's
+# database, which depends on the stamp, is remade only then.
+STEPS_synth        = do-1_synth
+STEPS_floorplan    = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+STEPS_grid         = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+STEPS_global_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+STEPS_place        = do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+
 # $(1) stamp, $(2) stamp of the stage before, $(3) input files
 define stamp
 mkdir -p $(dir $(1))
-{ cat $(2) $(3); echo "$(PNR_DONT_USE) $(PNR_ORFS_ARGS)"; } | sha256sum > $(1).new
+{ cat $(2) $(3); echo "$(STEPS_$(basename $(notdir $(1)))) $(PNR_DONT_USE) $(PNR_ORFS_ARGS)"; } | sha256sum > $(1).new
 cmp -s $(1).new $(1) || mv $(1).new $(1)
 rm -f $(1).new
 endef
@@ -62,13 +72,13 @@ $(1)_STAMPS  = $$($(1)_DIR)/stamps
 $$($(1)_STAMPS)/synth.hash: pnr-force
 	@$$(call stamp,$$@,,$(3) $(4) $(5) $(ADM_ROOT)/flow/$(2)/config.mk $(ADM_ROOT)/flow/outline.mk $(ADM_ROOT)/tools/pnr.mk)
 $$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth.hash pnr-force
-	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/$(6) $(FLOW_SCRIPTS)/tapcell.tcl $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl))
+	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/$(6) $(FLOW_SCRIPTS)/tapcell.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
 $$($(1)_STAMPS)/grid.hash: $$($(1)_STAMPS)/floorplan.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/$(7) $(FLOW_SCRIPTS)/$(8))
 $$($(1)_STAMPS)/global_place.hash: $$($(1)_STAMPS)/grid.hash pnr-force
-	@$$(call stamp,$$@,$$<,$(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl))
+	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/scan_stitch.tcl)
 $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/global_place.hash pnr-force
-	@$$(call stamp,$$@,$$<,)
+	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/dont_use.tcl)
 $$($(1)_STAMPS)/report.hash: $$($(1)_STAMPS)/place.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/report_placed.tcl)
 
@@ -76,27 +86,31 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.hash
 	mkdir -p $$($(1)_RESULTS)
 	cp $(3) $$($(1)_RESULTS)/1_2_yosys.v
 	cp $(4) $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$(call orfs,$(2),do-1_synth)
+	$$(call orfs,$(2),$(STEPS_synth))
 
 $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_STAMPS)/floorplan.hash $$($(1)_RESULTS)/1_synth.odb
-	$$(call orfs,$(2),do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell)
+	$$(call orfs,$(2),$(STEPS_floorplan))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/grid.hash $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb
-	$$(call orfs,$(2),do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
+	$$(call orfs,$(2),$(STEPS_grid))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_STAMPS)/global_place.hash $$($(1)_RESULTS)/2_floorplan.odb
-	$$(call orfs,$(2),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$$(call orfs,$(2),$(STEPS_global_place))
 
+# Placement ends with a round of timing repair on the legal placement, whose
+# result stands in for the stock 3_place database.
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.hash $$($(1)_RESULTS)/3_3_place_gp.odb
-	$$(call orfs,$(2),do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$$(call orfs,$(2),$(STEPS_place))
+	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
 
 $$($(1)_DIR)/placed.def: $$($(1)_STAMPS)/report.hash $$($(1)_RESULTS)/3_place.odb
 	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
 	  REPORT_STAGE=3_place REPORT_DIR=$$($(1)_DIR))
 
+# An error leaves the window open, so the session is given a time limit.
 $$($(1)_DIR)/layout.png: $$($(1)_DIR)/placed.def $(FLOW_SCRIPTS)/picture.tcl
-	PICTURE_VIEWS=$$($(1)_DIR)/views.txt PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash $(FLOW_SCRIPTS)/picture.tcl
+	PICTURE_VIEWS=$$($(1)_DIR)/views.txt PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=600 \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash $(FLOW_SCRIPTS)/picture.tcl
 
 .PHONY: $(1)-floorplan $(1)-grid $(1)-global-place $(1)-place $(1)-picture
 $(1)-floorplan: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb
@@ -136,3 +150,33 @@ PIPE_VIEW_FILES = $(PIPE_VIEWS)/adm_pipe.lef $(PIPE_VIEWS)/adm_pipe_slow.lib $(P
 $(eval $(call level_stages,top,adm_top,$(TOP_NETLIST),$(TOP_SDC),$(PIPE_VIEW_FILES),floorplan_top.tcl,pdn_top.tcl,pins_top.tcl))
 
 $(top_STAMPS)/synth.hash: $(PIPE_VIEWS)/adm_pipe.lef
+
+# CHECKS
+
+# Misses listed in the pending file are reported as open and don't fail.
+PNR_PENDING ?= $(ADM_ROOT)/signoff/pending
+
+.PHONY: pipe-check top-check pnr-check-faults
+pipe-check: $(pipe_DIR)/placed.def
+	status=0; \
+	python3 $(ADM_ROOT)/checks/placed_design --def $< --views $(pipe_DIR)/views.txt --sdc $(PIPE_SDC) \
+	  --log $(pipe_DIR)/placed_design.log || status=1; \
+	python3 $(ADM_ROOT)/checks/floorplan_targets --level adm_pipe --def $< --views $(pipe_DIR)/views.txt \
+	  --config $(ADM_ROOT)/flow/adm_pipe/config.mk --netlist $(PIPE_NETLIST) \
+	  --chains $(pipe_RESULTS)/adm_pipe_scan_chains.tsv --pending $(PNR_PENDING) || status=1; \
+	exit $$status
+
+top-check: $(top_DIR)/placed.def
+	status=0; \
+	python3 $(ADM_ROOT)/checks/placed_design --def $< --views $(top_DIR)/views.txt --sdc $(TOP_SDC) \
+	  --log $(top_DIR)/placed_design.log || status=1; \
+	python3 $(ADM_ROOT)/checks/floorplan_targets --level adm_top --def $< --views $(top_DIR)/views.txt \
+	  --config $(ADM_ROOT)/flow/adm_top/config.mk \
+	  --chains $(top_RESULTS)/adm_top_scan_chains.tsv --pending $(PNR_PENDING) || status=1; \
+	exit $$status
+
+# Both checks must fail on a copy of the placed partition with faults written in.
+pnr-check-faults: $(pipe_DIR)/placed.def
+	python3 $(ADM_ROOT)/tests/cases/placed_faults.py --def $< --views $(pipe_DIR)/views.txt --sdc $(PIPE_SDC) \
+	  --config $(ADM_ROOT)/flow/adm_pipe/config.mk --netlist $(PIPE_NETLIST) \
+	  --chains $(pipe_RESULTS)/adm_pipe_scan_chains.tsv --out $(pipe_DIR)/faults

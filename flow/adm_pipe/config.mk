@@ -35,13 +35,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 include $(ADM_ROOT)/flow/outline.mk
 
+# floorplan_pipe.tcl replaces the stock first outline with its own, at the
+# same utilization, and places the macros. The macro placer then finds them
+# fixed, and its halo is turned off so that it adds no blockages of its own.
 export CORE_UTILIZATION  = 54
 export CORE_ASPECT_RATIO = 1.67
 export CORE_MARGIN       = 0
 export FOOTPRINT_TCL     = $(ADM_FLOW)/floorplan_pipe.tcl
+export MACRO_PLACE_HALO  = 0 0
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
-export MACRO_PLACE_HALO  = 0 0
 export TAPCELL_TCL       = $(ADM_FLOW)/tapcell.tcl
 
 # SCAN
@@ -56,10 +59,11 @@ export POST_PDN_TCL = $(ADM_FLOW)/pins_pipe.tcl
 
 # PLACEMENT
 
-export PLACE_DENSITY      = 0.60
-export GPL_TIMING_DRIVEN  = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export TNS_END_PERCENT    = 100
+export TNS_END_PERCENT        = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ADM_FLOW)/dont_use.tcl
 
 # ROUTING LAYERS
 

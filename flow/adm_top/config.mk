@@ -32,15 +32,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PIPE_VIEWS)/adm_pipe_fast.lib
 
 include $(ADM_ROOT)/flow/outline.mk
 
-# The stock first outline is replaced by the one that floorplan_top.tcl
-# derives from the partition's size.
+# floorplan_top.tcl replaces the stock first outline with the one that it
+# derives from the partition's size, and places the partitions.
 export CORE_UTILIZATION  = 40
 export CORE_ASPECT_RATIO = 0.75
 export CORE_MARGIN       = 0
 export FOOTPRINT_TCL     = $(ADM_FLOW)/floorplan_top.tcl
+export MACRO_PLACE_HALO  = 0 0
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 0.54
-export MACRO_PLACE_HALO  = 0 0
 export TAPCELL_TCL       = $(ADM_FLOW)/tapcell.tcl
 
 # SCAN
@@ -50,8 +50,9 @@ export POST_GLOBAL_PLACE_TCL = $(ADM_FLOW)/scan_stitch.tcl
 
 # POWER GRID AND PINS
 
-export PDN_TCL      = $(ADM_FLOW)/pdn_top.tcl
-export POST_PDN_TCL = $(ADM_FLOW)/pins_top.tcl
+export PDN_TCL              = $(ADM_FLOW)/pdn_top.tcl
+export POST_PDN_TCL         = $(ADM_FLOW)/pins_top.tcl
+export PRE_FINAL_REPORT_TCL = $(ADM_FLOW)/supply_layer_rc.tcl
 
 # PLACEMENT
 
@@ -59,6 +60,7 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ADM_FLOW)/dont_use.tcl
 
 # ROUTING LAYERS
 

@@ -85,6 +85,10 @@ puts [format "floorplan: %.1f um2 of cells and macros, core %.3f x %.3f um, util
 
 # The partition abuts nothing, so die and core are one box and every macro
 # can sit flush with an edge.
+# The stock floorplan step repairs timing after this script without the list
+# of cells that are kept out, so the list is set here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
   -core_area [list 0 0 $core_width $core_height] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)

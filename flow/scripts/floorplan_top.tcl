@@ -8,7 +8,7 @@
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 set ::x_step 0.432                    ;# site width 0.054 and M5 pitch 0.048
-set ::y_step 2.16                     ;# row height 0.27 and M4 pitch 0.048
+set ::y_step 0.27                     ;# row height
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -47,6 +47,10 @@ set die_height [expr {2 * $height + $spine + 2 * $edge_band}]
 puts [format "floorplan: partition %.3f x %.3f um, die %.3f x %.3f um, aspect %.3f" \
   $width $height $die_width $die_height [expr {$die_height / $die_width}]]
 
+# The stock floorplan step repairs timing after this script without the list
+# of cells that are kept out, so the list is set here.
+set_dont_use $::env(DONT_USE_CELLS)
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
@@ -56,9 +60,9 @@ source $::env(MAKE_TRACKS)
 # u_pipe0 to u_pipe3 form the north row from west to east and u_pipe4 to
 # u_pipe7 the south row. Every partition has its pins on its own south edge,
 # so the north row stays R0 and the south row is mirrored (MX) to face the
-# spine. Partition sizes, channels, spine and bands are all on the site, row
-# and M5 grid, so every origin is too and the mirrored copies keep their pins
-# on the top's tracks.
+# spine. Widths are on the site and M5 grid and heights on the row grid, so
+# every origin is too and the mirrored copies keep their pins on the top's
+# tracks.
 set north_y [expr {$edge_band + $height + $spine}]
 set south_y $edge_band
 for {set column 0} {$column < 4} {incr column} {

@@ -38,7 +38,7 @@ foreach {net first volts} [list VDD 25.0 $::env(VOLTAGE) VSS 50.0 0.0] {
 
 # The M8 and M9 straps are sized for 2.0 % of drop at peak power with the
 # feeds spread over the bump pads, the top's share of the 3 % budget.
-set strap_width 1.6
+set strap_width 2.0
 set strap_pitch 10.0
 set strap_offset [expr {$strap_pitch / 2.0 - $strap_width / 2.0}]
 set strap_spacing [expr {$strap_pitch / 2.0 - $strap_width}]

@@ -12,8 +12,6 @@ read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Rows" visible false
-gui::set_display_controls "Tracks/*" visible false
 
 # Without a window the view has no size yet, so the area is given.
 set block [ord::get_db_block]

@@ -102,3 +102,26 @@ foreach name $ordered {
   place_pin -pin_name $name -layer M5 -location [list $x 0] -force_to_die_boundary
   incr index
 }
+
+# SUPPLY PINS
+
+# Core and die are one box, so the rails run to the die edge and the grid
+# makes pins of their ends there. The top joins the partition on its M5
+# straps only, so the supply pins keep those alone.
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  foreach bpin [$bterm getBPins] {
+    set straps {}
+    foreach shape [$bpin getBoxes] {
+      if {[[$shape getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach strap $straps {
+      odb::dbBox_create $bpin {*}$strap
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}

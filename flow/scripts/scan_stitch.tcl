@@ -202,8 +202,7 @@ set chain_file [file join $chain_dir ${level}_scan_chains.tsv]
 set file [open $chain_file w]
 puts $file "# $level: each chain shifts from scan_in to scan_out on the rising edge of its group's clock."
 puts $file "# Every cell is an SDFH with only QN, so each position stores the complement of the one before it."
-puts $file "# chain\tscan_in\tscan_out\tgroup\tlength"
-puts $file "# chain\tposition\tinstance"
+puts $file "# chain INDEX SCAN_IN SCAN_OUT GROUP LENGTH, then cell CHAIN POSITION INSTANCE from scan_in on"
 set total 0
 foreach chain $chains {
   lassign $chain index group order
