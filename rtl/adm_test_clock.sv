@@ -29,6 +29,7 @@ module adm_test_clock (
   logic [1:0]  capture_count_next;
   logic        scan_en_sample;
   logic        scan_en_active;       // scan enable in force, taken from the sample at each stop
+  logic        scan_enable_q;
   logic        scan_en_active_next;
   logic        scan_en_change;
   logic        start_stop;
@@ -119,7 +120,7 @@ module adm_test_clock (
       capture_count <= 2'd0;
       scan_en_sample <= 1'b0;
       scan_en_active <= 1'b0;
-      scan_enable <= 1'b0;
+      scan_enable_q <= 1'b0;
     end else begin
       mode <= mode_next;
       phase <= phase_next;
@@ -127,9 +128,13 @@ module adm_test_clock (
       capture_count <= capture_count_next;
       scan_en_sample <= scan_en;
       scan_en_active <= scan_en_active_next;
-      scan_enable <= scan_en_active;
+      scan_enable_q <= scan_en_active;
     end
   end
+
+  // The register may power up at 1, so test_mode also gates it: in functional operation no scan flop
+  // shifts, not even before the first reset.
+  assign scan_enable = scan_enable_q && test_mode;
 
   // Every group runs during reset, so that the reset reaches the registers behind the gates in either mode.
   always_ff @(posedge clk) begin
