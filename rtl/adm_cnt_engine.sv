@@ -12,7 +12,9 @@ module adm_cnt_engine #(
   localparam int SHARED_WIDTH     = FIELD_WIDTH[1]
 ) (
   input  logic                                    clk,
+  input  logic [4*NUM_SOURCES-1:0]                clk_queue,        // bank b, source s: bit NUM_SOURCES*b+s
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
   output logic                                    ready,
   output logic                                    sweep_active,
   output logic [ENTRY_WIDTH-1:0]                  sweep_address,
@@ -24,8 +26,8 @@ module adm_cnt_engine #(
 
   // limits of that lookup in cycle a+1
   input  logic [WORD_WIDTH-1:0]                   limit,
-  input  logic [NUM_FIELDS-1:0]                   field_enable,
   /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                                    headroom_enable,  // lossless entry, used with three fields only
   input  logic [SHARED_WIDTH-1:0]                 shared_cap,       // used with DUAL_SHARED_LIMIT only
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -53,7 +55,6 @@ module adm_cnt_engine #(
   localparam int AMOUNT_WIDTH = SHARED_WIDTH + 1;
   localparam int VECTOR_WIDTH = WORD_WIDTH + NUM_FIELDS;
   localparam int TOTAL_WIDTH = SHARED_WIDTH + ENTRY_WIDTH;
-  localparam int OFFSET_WIDTH = WORD_WIDTH + 3 * NUM_FIELDS;
   localparam int CLASS_WIDTH = (NUM_FIELDS > 2) ? 2 : 1;
 
   function automatic int field_low(input int field);
@@ -61,14 +62,6 @@ module adm_cnt_engine #(
     offset = 0;
     for (int f = 0; f < field; f++)
       offset += FIELD_WIDTH[f];
-    return offset;
-  endfunction
-
-  function automatic int offset_low(input int field);
-    int offset;
-    offset = 0;
-    for (int f = 0; f < field; f++)
-      offset += FIELD_WIDTH[f] + 3;
     return offset;
   endfunction
 
@@ -132,7 +125,7 @@ module adm_cnt_engine #(
   logic [3:0][NUM_SOURCES-1:0][NUM_FIELDS-1:0][AMOUNT_WIDTH-1:0] probe_amount;
   logic [3:0][NUM_SOURCES-1:0]                       drain_ready;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0][NUM_SOURCES-1:0]                       queue_full;       // read with two sources only
+  logic [3:0][NUM_SOURCES-1:0][$clog2(QUEUE_DEPTH):0] queue_occupancy;  // read with two sources only
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0][NUM_SOURCES-1:0]                       drain_enable;
   logic [3:0][NUM_SOURCES-1:0][ADDRESS_WIDTH-1:0]    queue_address;
@@ -171,8 +164,9 @@ module adm_cnt_engine #(
         .NUM_FIELDS    (NUM_FIELDS),
         .AMOUNT_WIDTH  (AMOUNT_WIDTH)
       ) u_queue (
-        .clk           (clk),
+        .clk           (clk_queue[NUM_SOURCES*b+s]),
         .rst_n         (rst_n),
+        .scan_en       (scan_en),
         .in_valid      (credit_take[s] & (credit_bank[s] == 2'(b))),
         .in_address    (credit_address[s]),
         .in_field      (credit_field[s][CLASS_WIDTH-1:0]),
@@ -185,12 +179,13 @@ module adm_cnt_engine #(
         .drain_address (queue_address[b][s]),
         .drain_field   (queue_field[b][s]),
         .drain_amount  (queue_amount[b][s]),
-        .full          (queue_full[b][s]),
+        .occupancy     (queue_occupancy[b][s]),
         .room_next     (room_next[b][s])
       );
     end
 
-    // A bank whose read port no lookup takes drains one slot, from its queues in turn, but from a full queue first.
+    // A bank whose read port no lookup takes drains one slot, from the fuller of its queues, in turn when they are
+    // equal. Keeping the two queues level makes a full queue, which stops the view, rarer.
     logic port_free;
 
     assign port_free = ~sweep_active_q & ~probe_valid[b];
@@ -206,8 +201,8 @@ module adm_cnt_engine #(
           turn_q <= ~second;
       end
 
-      assign second = drain_ready[b][1] & (~drain_ready[b][0] | (queue_full[b][1] & ~queue_full[b][0])
-                                           | (turn_q & ~(queue_full[b][0] & ~queue_full[b][1])));
+      assign second = drain_ready[b][1] & (~drain_ready[b][0] | (queue_occupancy[b][1] > queue_occupancy[b][0])
+                                           | (turn_q & (queue_occupancy[b][1] == queue_occupancy[b][0])));
       assign drain_enable[b][0] = port_free & drain_ready[b][0] & ~second;
       assign drain_enable[b][1] = port_free & second;
       assign drain_address[b] = second ? queue_address[b][1] : queue_address[b][0];
@@ -233,30 +228,10 @@ module adm_cnt_engine #(
     assign bank_read_address[b] = op_address[b];
   end
 
-  // Credits taken by the lookup, one vector per source. Only the probed bank answers.
-  logic [NUM_SOURCES-1:0][VECTOR_WIDTH-1:0] taken_credit;
-
-  for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_taken
-    for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_field
-      localparam int WIDTH = FIELD_WIDTH[f] + 1;
-
-      logic [AMOUNT_WIDTH-1:0] amount;
-
-      assign amount = probe_amount[0][s][f] | probe_amount[1][s][f] | probe_amount[2][s][f] | probe_amount[3][s][f];
-      if (WIDTH < AMOUNT_WIDTH) begin : g_narrow
-        assign taken_credit[s][credit_low(f) +: WIDTH] = (amount[AMOUNT_WIDTH-1:WIDTH] != '0) ? '1 : amount[WIDTH-1:0];
-      end else begin : g_full
-        assign taken_credit[s][credit_low(f) +: WIDTH] = amount;
-      end
-    end
-  end
-
   // Lookup and drain stage registers
   logic                                 l1_valid_q;
   logic [1:0]                           l1_bank_q;
   logic [9:0]                           l1_size_q;
-  logic [NUM_SOURCES-1:0][VECTOR_WIDTH-1:0] l1_credit_q;
-  logic [VECTOR_WIDTH-1:0]              l1_credit_sum;
   logic                                 l2_valid_q;
   logic [1:0]                           l2_bank_q;
   logic [9:0]                           l2_size_q;
@@ -285,56 +260,64 @@ module adm_cnt_engine #(
     s1_near4_q <= near4;
     l1_bank_q <= lookup_bank;
     l1_size_q <= lookup_size;
-    l1_credit_q <= taken_credit;
     d1_field_q <= drain_field;
     d1_amount_q <= drain_amount;
   end
 
   // READ, cycle a+1
-  // The credits that the lookup took from the queues of its sources are summed here, off the decide path.
-  if (NUM_SOURCES == 2) begin : g_credit_sum
-    for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_field
-      localparam int LOW = credit_low(f);
-      localparam int WIDTH = FIELD_WIDTH[f] + 1;
+  // The amounts that the lookup took arrive from its queues now (only its bank's queues answer). Everything of the
+  // fit test and the charge that does not need the counter is formed here, with each source's amount as an operand
+  // of its own, so that the decide stage has only two-input carry chains after its bypass select.
+  localparam int OFFSET_FIELD = AMOUNT_WIDTH + 1 + NUM_SOURCES;   // signed, holds limit - size + every amount
 
-      logic [WIDTH:0] sum;
-
-      assign sum = {1'b0, l1_credit_q[0][LOW +: WIDTH]} + {1'b0, l1_credit_q[1][LOW +: WIDTH]};
-      assign l1_credit_sum[LOW +: WIDTH] = sum[WIDTH] ? '1 : sum[WIDTH-1:0];
-    end
-  end else begin : g_credit_single
-    assign l1_credit_sum = l1_credit_q[0];
-  end
-
-  // Everything of the fit test and the charge that does not need the counter is formed here, so that the decide
-  // stage has only two-input carry chains after its bypass select.
-  logic [WORD_WIDTH-1:0]   net;
-  logic [OFFSET_WIDTH-1:0] offset;
-  logic [NUM_FIELDS-1:0]   fits_empty;
+  logic [VECTOR_WIDTH-1:0]                taken_credit;
+  logic [WORD_WIDTH-1:0]                  net;
+  logic [NUM_FIELDS-1:0][OFFSET_FIELD-1:0] offset;
+  logic [NUM_FIELDS-1:0]                  fits_empty;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_SOURCES-1:0][AMOUNT_WIDTH-1:0] shared_amount;  // read with DUAL_SHARED_LIMIT only
+  /* verilator lint_on UNUSEDSIGNAL */
 
   for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_prepare
     localparam int WIDTH = FIELD_WIDTH[f];
 
-    logic [WIDTH:0]   credit;
-    logic [WIDTH-1:0] field_limit;
+    logic [NUM_SOURCES-1:0][AMOUNT_WIDTH-1:0] amount;
+    logic [AMOUNT_WIDTH:0]                    total;
+    logic [WIDTH-1:0]                         field_limit;
 
-    assign credit = l1_credit_sum[credit_low(f) +: WIDTH + 1];
+    for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_source
+      assign amount[s] = probe_amount[0][s][f] | probe_amount[1][s][f] | probe_amount[2][s][f] | probe_amount[3][s][f];
+    end
+
+    always_comb begin
+      total = '0;
+      net[field_low(f) +: WIDTH] = WIDTH'(l1_size_q);
+      offset[f] = OFFSET_FIELD'(limit[field_low(f) +: WIDTH]) - OFFSET_FIELD'(l1_size_q);
+      for (int s = 0; s < NUM_SOURCES; s++) begin
+        total = total + (AMOUNT_WIDTH+1)'(amount[s]);
+        net[field_low(f) +: WIDTH] = net[field_low(f) +: WIDTH] - amount[s][WIDTH-1:0];
+        offset[f] = offset[f] + OFFSET_FIELD'(amount[s]);
+      end
+    end
+
+    // the credit is kept one bit wider than its field and sticks at all ones beyond that
+    assign taken_credit[credit_low(f) +: WIDTH + 1] = (total > (AMOUNT_WIDTH+1)'({(WIDTH+1){1'b1}})) ? '1 : total[WIDTH:0];
     assign field_limit = limit[field_low(f) +: WIDTH];
-    assign net[field_low(f) +: WIDTH] = WIDTH'(l1_size_q) - credit[WIDTH-1:0];
-    assign offset[offset_low(f) +: WIDTH + 3] = (WIDTH+3)'(field_limit) + (WIDTH+3)'(credit) - (WIDTH+3)'(l1_size_q);
     assign fits_empty[f] = WIDTH'(l1_size_q) <= field_limit;
+
+    if (f == 1) begin : g_shared
+      assign shared_amount = amount;
+    end
   end
 
   logic [WORD_WIDTH-1:0]   l2_net_q;
-  logic [OFFSET_WIDTH-1:0] l2_offset_q;
+  logic [NUM_FIELDS-1:0][OFFSET_FIELD-1:0] l2_offset_q;
   logic [NUM_FIELDS-1:0]   l2_fits_empty_q;
-  logic [NUM_FIELDS-1:0]   l2_enable_q;
 
   always_ff @(posedge clk) begin
     l2_net_q <= net;
     l2_offset_q <= offset;
     l2_fits_empty_q <= fits_empty;
-    l2_enable_q <= field_enable;
   end
 
   logic [WORD_WIDTH-1:0]            lookup_update_q;
@@ -381,7 +364,7 @@ module adm_cnt_engine #(
     s2_address_q <= s1_address_q;
     l2_bank_q <= l1_bank_q;
     l2_size_q <= l1_size_q;
-    l2_credit_q <= l1_credit_sum;
+    l2_credit_q <= taken_credit;
     d2_field_q <= d1_field_q;
     d2_amount_q <= d1_amount_q;
     lookup_current_q <= current[l1_bank_q];
@@ -439,10 +422,11 @@ module adm_cnt_engine #(
     );
 
     adm_cnt_fit #(
-      .WIDTH      (WIDTH)
+      .WIDTH        (WIDTH),
+      .OFFSET_WIDTH (OFFSET_FIELD)
     ) u_fit (
       .count      (count),
-      .offset     (l2_offset_q[offset_low(f) +: WIDTH + 3]),
+      .offset     (l2_offset_q[f]),
       .fits_empty (l2_fits_empty_q[f]),
       .underflow  (lookup_underflow[f]),
       .fits       (lookup_fits[f])
@@ -459,19 +443,24 @@ module adm_cnt_engine #(
   if (DUAL_SHARED_LIMIT != 0) begin : g_cap
     localparam int WIDTH = SHARED_WIDTH;
 
-    logic [WIDTH:0]   credit;
-    logic [WIDTH+2:0] offset_q;
-    logic             fits_empty_q;
+    logic [OFFSET_FIELD-1:0] cap_offset;
+    logic [OFFSET_FIELD-1:0] offset_q;
+    logic                    fits_empty_q;
 
-    assign credit = l1_credit_sum[credit_low(1) +: WIDTH + 1];
+    always_comb begin
+      cap_offset = OFFSET_FIELD'(shared_cap) - OFFSET_FIELD'(l1_size_q);
+      for (int s = 0; s < NUM_SOURCES; s++)
+        cap_offset = cap_offset + OFFSET_FIELD'(shared_amount[s]);
+    end
 
     always_ff @(posedge clk) begin
-      offset_q <= (WIDTH+3)'(shared_cap) + (WIDTH+3)'(credit) - (WIDTH+3)'(l1_size_q);
+      offset_q <= cap_offset;
       fits_empty_q <= WIDTH'(l1_size_q) <= shared_cap;
     end
 
     adm_cnt_fit #(
-      .WIDTH      (WIDTH)
+      .WIDTH        (WIDTH),
+      .OFFSET_WIDTH (OFFSET_FIELD)
     ) u_cap_fit (
       .count      (lookup_count[field_low(1) +: WIDTH]),
       .offset     (offset_q),
@@ -483,11 +472,17 @@ module adm_cnt_engine #(
     assign shared_in_cap = 1'b1;
   end
 
-  assign eligible[0] = lookup_fits[0] & l2_enable_q[0];
-  assign eligible[1] = lookup_fits[1] & l2_enable_q[1] & shared_in_cap;
+  assign eligible[0] = lookup_fits[0];
+  assign eligible[1] = lookup_fits[1] & shared_in_cap;
 
   if (NUM_FIELDS > 2) begin : g_three
-    assign eligible[2] = lookup_fits[2] & l2_enable_q[2];
+    logic headroom_enable_q;
+
+    always_ff @(posedge clk) begin
+      headroom_enable_q <= headroom_enable;
+    end
+
+    assign eligible[2] = lookup_fits[2] & headroom_enable_q;
 
     always_comb begin
       if (eligible[0])
@@ -516,16 +511,15 @@ module adm_cnt_engine #(
   logic [3:0][SHARED_WIDTH-1:0] drain_removed;
 
   for (genvar b = 0; b < 4; b++) begin : g_drain
-    logic [WORD_WIDTH-1:0]   count;
-    logic [SHARED_WIDTH-1:0] selected;
-    logic [AMOUNT_WIDTH:0]   difference;
-    logic [SHARED_WIDTH-1:0] reduced;
+    logic [WORD_WIDTH-1:0]                   count;
+    logic [NUM_FIELDS-1:0][SHARED_WIDTH-1:0] fields;
+    logic [SHARED_WIDTH-1:0]                 selected;
+    logic [AMOUNT_WIDTH:0]                   difference;
+    logic [SHARED_WIDTH-1:0]                 reduced;
 
     assign count = ({WORD_WIDTH{d2_from_lookup_q[b]}} & lookup_update_q)
                  | ({WORD_WIDTH{d2_from_drain_q[b]}} & drain_update_q[b])
                  | ({WORD_WIDTH{d2_from_read_q[b]}} & drain_current_q[b]);
-
-    logic [NUM_FIELDS-1:0][SHARED_WIDTH-1:0] fields;
 
     for (genvar f = 0; f < NUM_FIELDS; f++) begin : g_extract
       assign fields[f] = SHARED_WIDTH'(count[field_low(f) +: FIELD_WIDTH[f]]);
@@ -601,17 +595,23 @@ module adm_cnt_engine #(
   end
 
   // SHARED TOTAL
+  // The five credit terms are summed in one cycle and applied in the next, to keep each adder short.
   logic [TOTAL_WIDTH-1:0] total_q;
-  logic [TOTAL_WIDTH-1:0] total_sub;
-
-  assign total_sub = TOTAL_WIDTH'(total_lookup_sub_q) + TOTAL_WIDTH'(total_drain_sub_q[0]) + TOTAL_WIDTH'(total_drain_sub_q[1])
-                   + TOTAL_WIDTH'(total_drain_sub_q[2]) + TOTAL_WIDTH'(total_drain_sub_q[3]);
+  logic [SHARED_WIDTH+2:0] credit_sum_q;
+  logic [9:0]              charge_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      credit_sum_q <= '0;
+      charge_q <= '0;
       total_q <= '0;
-    else
-      total_q <= total_q + TOTAL_WIDTH'(total_add_q) - total_sub;
+    end else begin
+      credit_sum_q <= (SHARED_WIDTH+3)'(total_lookup_sub_q) + (SHARED_WIDTH+3)'(total_drain_sub_q[0])
+                    + (SHARED_WIDTH+3)'(total_drain_sub_q[1]) + (SHARED_WIDTH+3)'(total_drain_sub_q[2])
+                    + (SHARED_WIDTH+3)'(total_drain_sub_q[3]);
+      charge_q <= total_add_q;
+      total_q <= total_q + TOTAL_WIDTH'(charge_q) - TOTAL_WIDTH'(credit_sum_q);
+    end
   end
 
   assign shared_total = (total_q > TOTAL_WIDTH'({SHARED_WIDTH{1'b1}})) ? '1 : total_q[SHARED_WIDTH-1:0];

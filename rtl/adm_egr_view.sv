@@ -1,8 +1,9 @@
 // Egress view: min and shared counters per port and queue, checked against their thresholds.
 module adm_egr_view #(
-  parameter int QUEUE_SLOTS = 16    // credit queue slots per bank
+  parameter int CREDIT_QUEUE_DEPTH = 8     // credit queue slots per bank
 ) (
   input  logic        clk,
+  input  logic [3:0]  clk_queue,      // clock of each credit queue, bank b at bit b
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -102,10 +103,12 @@ module adm_egr_view #(
     .FIELD_WIDTH        ('{20, 20, 0}),
     .DUAL_SHARED_LIMIT  (0),
     .NUM_SOURCES        (1),
-    .QUEUE_DEPTH        (QUEUE_SLOTS)
+    .QUEUE_DEPTH        (CREDIT_QUEUE_DEPTH)
   ) u_engine (
     .clk                (clk),
+    .clk_queue          (clk_queue),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ready              (ready),
     .sweep_active       (sweep_active),
     .sweep_address      (sweep_address),
@@ -113,7 +116,7 @@ module adm_egr_view #(
     .lookup_entry       (lkp_entry),
     .lookup_size        (lkp_size),
     .limit              ({dynamic_limit, threshold_word[19:0]}),
-    .field_enable       (2'b11),
+    .headroom_enable    (1'b0),
     .shared_cap         (20'd0),
     .class_q            (class_q),
     .credit_valid       (release_valid),

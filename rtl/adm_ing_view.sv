@@ -1,8 +1,9 @@
 // Ingress view: min, shared and headroom counters per port and priority group, checked against their thresholds.
 module adm_ing_view #(
-  parameter int QUEUE_SLOTS = 16    // credit queue slots per bank
+  parameter int CREDIT_QUEUE_DEPTH = 8     // credit queue slots per bank
 ) (
   input  logic        clk,
+  input  logic [7:0]  clk_queue,      // clock of each credit queue, bank b source s at bit 2b+s
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
@@ -112,10 +113,12 @@ module adm_ing_view #(
     .FIELD_WIDTH        ('{13, 20, 13}),
     .DUAL_SHARED_LIMIT  (1),
     .NUM_SOURCES        (2),
-    .QUEUE_DEPTH        (QUEUE_SLOTS / 2)
+    .QUEUE_DEPTH        (CREDIT_QUEUE_DEPTH / 2)
   ) u_engine (
     .clk                (clk),
+    .clk_queue          (clk_queue),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .ready              (ready),
     .sweep_active       (sweep_active),
     .sweep_address      (sweep_address),
@@ -123,7 +126,7 @@ module adm_ing_view #(
     .lookup_entry       (lkp_entry),
     .lookup_size        (lkp_size),
     .limit              ({headroom_limit, dynamic_limit, min_limit}),
-    .field_enable       ({lossless, 2'b11}),
+    .headroom_enable    (lossless),
     .shared_cap         (shared_cap),
     .class_q            (class_q),
     .credit_valid       ({credit_valid, rollback_valid}),
