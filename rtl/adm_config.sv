@@ -4,7 +4,8 @@ module adm_config (
   input  logic        rst_n,
   input  logic [2:0]  register_write,   // one-hot: staged low half, ingress pool size, egress pool size
   input  logic        egress_write_issue,
-  input  logic [63:0] issue_desc,
+  input  logic [7:0]  issue_index,
+  input  logic [31:0] issue_data,
   input  logic        egress_write_taken,
   output logic [31:0] staged_low,
   output logic [19:0] ingress_pool_size,
@@ -13,12 +14,6 @@ module adm_config (
   output logic [7:0]  egress_write_index,
   output logic [31:0] egress_write_data
 );
-
-  logic [7:0]  index;
-  logic [31:0] data;
-
-  assign index = issue_desc[59:52];
-  assign data = issue_desc[41:10];
 
   // REGISTER WRITES
   always_ff @(posedge clk) begin
@@ -30,14 +25,14 @@ module adm_config (
       egress_write_data <= '0;
     end else begin
       if (register_write[0])
-        staged_low <= data;
+        staged_low <= issue_data;
       if (register_write[1])
-        ingress_pool_size <= data[19:0];
+        ingress_pool_size <= issue_data[19:0];
       if (register_write[2])
-        egress_pool_size <= data[19:0];
+        egress_pool_size <= issue_data[19:0];
       if (egress_write_issue) begin
-        egress_write_index <= index;
-        egress_write_data <= data;
+        egress_write_index <= issue_index;
+        egress_write_data <= issue_data;
       end
     end
   end
@@ -54,7 +49,17 @@ module adm_config (
   end
 
   // CHECKS
-  one_egress_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) egress_write_issue |-> !egress_write_busy);
-  taken_when_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) egress_write_taken |-> egress_write_busy);
+  // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  one_egress_write: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) egress_write_issue |-> !egress_write_busy);
+  taken_when_busy: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) egress_write_taken |-> egress_write_busy);
 
 endmodule

@@ -161,7 +161,17 @@ module adm_desc_intake #(
   end
 
   // CHECKS
-  tracker_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tracker_count <= COUNT_BITS'(TRACKER_DEPTH));
-  retire_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) retire |-> tracker_count != '0);
+  // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  tracker_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) tracker_count <= COUNT_BITS'(TRACKER_DEPTH));
+  retire_counted: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) retire |-> tracker_count != '0);
 
 endmodule

@@ -20,7 +20,7 @@ module adm_fifo #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
-  logic [WIDTH-1:0]        entry [DEPTH];
+  logic [WIDTH-1:0]        entry [2 ** POINTER_BITS];
   logic [COUNT_BITS-1:0]   count_next;
 
   assign count_next = count + COUNT_BITS'(push) - COUNT_BITS'(pop);
@@ -64,10 +64,25 @@ module adm_fifo #(
     assign entry[i] = stored;
   end
 
+  // Pointer values past the last entry never occur; they read zero.
+  for (genvar i = DEPTH; i < 2 ** POINTER_BITS; i++) begin : g_unused
+    assign entry[i] = '0;
+  end
+
   assign head_data = entry[read_pointer];
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(push && !pop && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(pop && empty));
 
 endmodule

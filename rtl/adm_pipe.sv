@@ -129,7 +129,18 @@ module adm_pipe #(
 
   assign sweep_done = ingress_sweep_done && egress_sweep_done;
 
-  // GROUP 0: DESCRIPTOR INTAKE AND INGRESS VIEW
+  // CREDIT QUEUE CLOCKS
+  // The views' credit queues and the tracker's payload are spread over the groups to even out their
+  // flop counts. In shift, a path from group k to group k+1 has a quarter of the shift period, so no
+  // queue sits in the group just before its view's. Bit 2b+s of the ingress vector is bank b,
+  // source s, and bit b of the egress vector is bank b.
+  logic [7:0] ingress_queue_clk;
+  logic [3:0] egress_queue_clk;
+
+  assign ingress_queue_clk = {8{clk_g2}};
+  assign egress_queue_clk = {clk_g3, clk_g3, clk_g2, clk_g1};
+
+  // GROUP 0: DESCRIPTOR INTAKE, CONFIGURATION AND INGRESS VIEW
   adm_desc_intake #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_intake (
@@ -161,6 +172,7 @@ module adm_pipe #(
 
   adm_ing_view u_ing_view (
     .clk            (clk_g0),
+    .clk_queue      (ingress_queue_clk),
     .rst_n          (group_rst_n[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
@@ -188,6 +200,22 @@ module adm_pipe #(
     .sweep_done     (ingress_sweep_done)
   );
 
+  adm_config u_config (
+    .clk                (clk_g0),
+    .rst_n              (group_rst_n[0]),
+    .register_write     (register_write),
+    .egress_write_issue (egress_write_issue),
+    .issue_index        (issue_desc[59:52]),
+    .issue_data         (issue_desc[41:10]),
+    .egress_write_taken (egress_write_taken),
+    .staged_low         (staged_low),
+    .ingress_pool_size  (ingress_pool_size),
+    .egress_pool_size   (egress_pool_size),
+    .egress_write_busy  (egress_write_busy),
+    .egress_write_index (egress_write_index),
+    .egress_write_data  (egress_write_data)
+  );
+
   // GROUP 1: REQUEST INPUT QUEUE AND EGRESS VIEW
   adm_xbar_in #(
     .WIDTH           (27),
@@ -212,6 +240,7 @@ module adm_pipe #(
 
   adm_egr_view u_egr_view (
     .clk           (clk_g1),
+    .clk_queue     (egress_queue_clk),
     .rst_n         (group_rst_n[1]),
     .test_mode     (test_mode),
     .scan_en       (scan_en),
@@ -241,17 +270,19 @@ module adm_pipe #(
     .sweep_done    (egress_sweep_done)
   );
 
-  // GROUP 2: TRACKER, VERDICT AND CONFIGURATION
+  // GROUP 2: TRACKER AND VERDICT
   adm_tracker #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_tracker (
     .clk            (clk_g2),
+    .clk_payload    (clk_g3),
     .rst_n          (group_rst_n[2]),
     .scan_en        (scan_en),
     .pipe_id        (pipe_id),
     .alloc          (issue),
     .alloc_kind     (issue_kind),
-    .alloc_desc     (issue_desc),
+    .alloc_cell     (issue_desc[62:35]),
+    .alloc_tag      (issue_desc[8:0]),
     .alloc_index    (alloc_index),
     .result_valid   (ing_res_valid),
     .result_tag     (ing_res_tag),
@@ -272,20 +303,6 @@ module adm_pipe #(
     .retire         (retire)
   );
 
-  adm_config u_config (
-    .clk                (clk_g2),
-    .rst_n              (group_rst_n[2]),
-    .register_write     (register_write),
-    .egress_write_issue (egress_write_issue),
-    .issue_desc         (issue_desc),
-    .egress_write_taken (egress_write_taken),
-    .staged_low         (staged_low),
-    .ingress_pool_size  (ingress_pool_size),
-    .egress_pool_size   (egress_pool_size),
-    .egress_write_busy  (egress_write_busy),
-    .egress_write_index (egress_write_index),
-    .egress_write_data  (egress_write_data)
-  );
 
   // GROUP 3: RELEASE, CROSSBAR BOUNDARY AND POOL TOTALS
   adm_release u_release (

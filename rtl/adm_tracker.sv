@@ -3,6 +3,7 @@ module adm_tracker #(
   parameter int TRACKER_DEPTH = 20
 ) (
   input  logic        clk,
+  input  logic        clk_payload,      // clock of the entry payload registers
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic [2:0]  pipe_id,
@@ -10,7 +11,8 @@ module adm_tracker #(
   // ALLOCATION
   input  logic        alloc,
   input  logic [1:0]  alloc_kind,
-  input  logic [63:0] alloc_desc,
+  input  logic [27:0] alloc_cell,       // descriptor bits [62:35]
+  input  logic [8:0]  alloc_tag,
   output logic [4:0]  alloc_index,
 
   // INGRESS RESULT
@@ -92,13 +94,13 @@ module adm_tracker #(
   // ALLOCATION DECODE
   always_comb begin
     alloc_payload.kind = alloc_kind;
-    alloc_payload.tag = alloc_desc[8:0];
-    alloc_payload.src_port = alloc_desc[51:48];
-    alloc_payload.pg = alloc_desc[47:45];
-    alloc_payload.size = alloc_desc[44:35];
-    alloc_payload.dst_pipe = alloc_desc[62:60];
-    alloc_payload.dst_port = alloc_desc[59:56];
-    alloc_payload.dst_queue = alloc_desc[55:52];
+    alloc_payload.tag = alloc_tag;
+    alloc_payload.dst_pipe = alloc_cell[27:25];
+    alloc_payload.dst_port = alloc_cell[24:21];
+    alloc_payload.dst_queue = alloc_cell[20:17];
+    alloc_payload.src_port = alloc_cell[16:13];
+    alloc_payload.pg = alloc_cell[12:10];
+    alloc_payload.size = alloc_cell[9:0];
   end
 
   assign alloc_decided = (alloc_kind == TYPE_CONFIG_DONE) || (alloc_kind == TYPE_CONFIG_EGRESS);
@@ -111,7 +113,7 @@ module adm_tracker #(
     payload_t stored;
 
     adm_clock_gate u_gate (
-      .clk         (clk),
+      .clk         (clk_payload),
       .enable      (alloc && tail_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -347,13 +349,23 @@ module adm_tracker #(
     pipe_id_pin <= pipe_id;
 
   // CHECKS
-  alloc_free_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) alloc |-> (busy & tail_select) == '0);
-  one_hot_pointers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  alloc_free_entry: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) alloc |-> (busy & tail_select) == '0);
+  one_hot_pointers: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                      $onehot(tail_select) && $onehot(request_select) && $onehot(head_select));
-  result_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  result_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                    result_valid |-> busy[result_tag] && !decided[result_tag]);
-  skid_behind_output: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> verdict_valid);
-  answer_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  skid_behind_output: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) skid_valid |-> verdict_valid);
+  answer_waiting: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
                                    (answer_hit & ~(busy & issued & ~done)) == '0);
 
 endmodule

@@ -85,6 +85,16 @@ module adm_xbar_in #(
   end
 
   // CHECKS
-  pop_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  pop_when_valid: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

@@ -45,7 +45,17 @@ module adm_xbar_out #(
   end
 
   // CHECKS
-  send_with_credit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> can_send);
-  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_count <= COUNT_BITS'(CREDITS));
+  // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  send_with_credit: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) send |-> can_send);
+  credit_bound: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit_count <= COUNT_BITS'(CREDITS));
 
 endmodule

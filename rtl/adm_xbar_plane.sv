@@ -49,16 +49,20 @@ module adm_xbar_plane #(
     );
   end
 
+  // Round robin: the first request after the last one served, wrapping round. Each bit is one wide term,
+  // so no carry runs across the eight requests.
   function automatic logic [7:0] pick_next(input logic [7:0] requests, input logic [2:0] last);
-    logic [7:0] after_last;
     logic [7:0] masked;
-    logic [7:0] candidates;
+    logic [7:0] masked_first;
+    logic [7:0] plain_first;
     for (int i = 0; i < 8; i++) begin
-      after_last[i] = 3'(i) > last;
+      masked[i] = requests[i] && 3'(i) > last;
     end
-    masked = requests & after_last;
-    candidates = (masked != 8'd0) ? masked : requests;
-    return candidates & (~candidates + 8'd1);
+    for (int i = 0; i < 8; i++) begin
+      masked_first[i] = masked[i] && (masked & 8'((1 << i) - 1)) == 8'd0;
+      plain_first[i] = requests[i] && (requests & 8'((1 << i) - 1)) == 8'd0;
+    end
+    return (masked != 8'd0) ? masked_first : plain_first;
   endfunction
 
   function automatic logic [2:0] encode(input logic [7:0] onehot);
@@ -89,6 +93,10 @@ module adm_xbar_plane #(
       take[s] = accept[s];
       sent[s] = accept[s] != 8'd0;
     end
+  end
+
+  // MATCHED DATA
+  always_comb begin
     for (int d = 0; d < 8; d++) begin
       for (int s = 0; s < 8; s++) begin
         match[d][s] = accept[s][d];
