@@ -3,13 +3,15 @@ EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
 
-SYN_DIR ?= build/syn
+# Absolute paths, so that the layout flow's rules find the netlists and databases named here.
+ADM_BUILD ?= $(abspath build)
+SYN_DIR ?= $(ADM_BUILD)/syn
 SYN_THREADS ?= 4
 RTL_SOURCES := $(sort $(wildcard rtl/*.sv))
 
 # The flow's database after scan stitching and placement, for each level
-PLACED_DB_adm_pipe ?= build/pnr/adm_pipe/results/asap7/adm_pipe/base/3_place.odb
-PLACED_DB_adm_top ?= build/pnr/adm_top/results/asap7/adm_top/base/3_place.odb
+PLACED_DB_adm_pipe ?= $(ADM_BUILD)/pnr/adm_pipe/results/asap7/adm_pipe/base/3_place.odb
+PLACED_DB_adm_top ?= $(ADM_BUILD)/pnr/adm_top/results/asap7/adm_top/base/3_place.odb
 
 # SYNTHESIS
 # One netlist per level, each with its own SDC. The top holds the partitions as black boxes.
