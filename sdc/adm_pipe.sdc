@@ -15,10 +15,22 @@ set core_period 1250
 set shift_period 5000
 
 # CORE CLOCK
+# A timing view relates every check of a clock to that clock's first port. So the views get one copy of
+# the core clock per group port (core_g0 to core_g3), and each check stays on the port of its own group.
+set views [info exists ::env(SDC_FOR_VIEWS)]
+set core_clocks {}
 if {$sdc_mode ne "shift"} {
-  create_clock -name clk -period $core_period [get_ports {clk_g0 clk_g1 clk_g2 clk_g3}]
-  set_clock_uncertainty -setup 40 [get_clocks clk]
-  set_clock_uncertainty -hold 10 [get_clocks clk]
+  if {$views} {
+    for {set group 0} {$group < 4} {incr group} {
+      create_clock -name core_g$group -period $core_period [get_ports clk_g$group]
+      lappend core_clocks core_g$group
+    }
+  } else {
+    create_clock -name clk -period $core_period [get_ports {clk_g0 clk_g1 clk_g2 clk_g3}]
+    lappend core_clocks clk
+  }
+  set_clock_uncertainty -setup 40 [get_clocks $core_clocks]
+  set_clock_uncertainty -hold 10 [get_clocks $core_clocks]
 }
 
 # SHIFT CLOCKS
@@ -34,7 +46,7 @@ if {$sdc_mode in {flow shift}} {
 
 if {$sdc_mode eq "flow"} {
   # The core clock and the shift clocks share the group clock ports but never run together.
-  set_clock_groups -physically_exclusive -group clk -group {shift_ph0 shift_ph1 shift_ph2 shift_ph3}
+  set_clock_groups -physically_exclusive -group $core_clocks -group {shift_ph0 shift_ph1 shift_ph2 shift_ph3}
 }
 
 # PROPAGATED CLOCKS AFTER THE TREE
@@ -74,7 +86,7 @@ if {$sdc_mode eq "shift"} {
 
 # DRIVERS AND LOADS
 # Timing views are written without the driving cell, which would otherwise count in every arc.
-if {![info exists ::env(SDC_FOR_VIEWS)]} {
+if {!$views} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -83,72 +95,75 @@ set_load 5 [all_outputs]
 # Every partition pin is registered. The partition keeps 250 ps of each core cycle and leaves the rest
 # to the top, whose wires run from the die edge or the crossbar to the spine edge.
 set functional_delay 1000
-set functional_inputs [get_ports -filter "direction == input" {
-  rst_n pipe_id* desc_valid desc_data* verdict_ready release_valid release_data*
-  req_out_credit req_in_* ans_in_* crd_out_credit crd_in_valid crd_in_data* occ_in*
-}]
-set functional_outputs [get_ports -filter "direction == output" {
-  desc_ready verdict_valid verdict_data* release_ready req_out_valid req_out_dst* req_out_data*
-  req_in_credit ans_out_* crd_out_valid crd_out_dst* crd_out_data* crd_in_credit occ_out*
-}]
 
 # Scan data gets 1 ns of the top's wires at the core clock and 2 ns at the shift clock.
 set scan_delay 1000
 set scan_shift_delay 3000
 
-# The scan enable comes from a register of the top's test clock controller, so the top needs only its
-# clock-to-output and wires. test_mode comes from the top's port, with the port budget before the wires.
-set scan_enable_delay 500
+# The scan enable comes from a register of the top's test clock controller and test_mode from the top's
+# port. Both reach every group, and the partition keeps 500 ps for their buffer trees.
+set scan_enable_delay 750
 set test_mode_delay 750
+
+# Each port meets the registers of one stagger group, and chain c lies in group c/4. In shift a port is
+# timed against its group's shift clock, and in the views against its group's copy of the core clock.
+set port_groups {
+  0 {desc_valid desc_data* desc_ready}
+  1 {req_in_*}
+  2 {verdict_* pipe_id*}
+  3 {rst_n release_* req_out_* ans_* crd_* occ_*}
+}
+proc port_delays {reference added delay ports} {
+  set inputs [get_ports -filter "direction == input" $ports]
+  set outputs [get_ports -filter "direction == output" $ports]
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference {*}$added -max $delay $inputs
+    set_input_delay {*}$reference {*}$added -min 0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference {*}$added -max $delay $outputs
+    set_output_delay {*}$reference {*}$added -min 0 $outputs
+  }
+}
 
 # FUNCTIONAL AND CAPTURE PORTS
 if {$sdc_mode ne "shift"} {
-  set core [at_mean_arrival clk]
-  set_input_delay {*}$core -max $functional_delay $functional_inputs
-  set_input_delay {*}$core -min 0 $functional_inputs
-  set_output_delay {*}$core -max $functional_delay $functional_outputs
-  set_output_delay {*}$core -min 0 $functional_outputs
-  set_input_delay {*}$core -max $scan_delay [get_ports scan_in*]
-  set_input_delay {*}$core -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core -max $scan_delay [get_ports scan_out*]
-  set_output_delay {*}$core -min 0 [get_ports scan_out*]
-  set_input_delay {*}$core -max $scan_enable_delay [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
-  set_input_delay {*}$core -max $test_mode_delay [get_ports test_mode]
-  set_input_delay {*}$core -min 0 [get_ports test_mode]
+  set core_references [lmap clock $core_clocks {at_mean_arrival $clock}]
+  for {set group 0} {$group < 4} {incr group} {
+    set core($group) [lindex $core_references [expr {$views ? $group : 0}]]
+  }
+  foreach {group patterns} $port_groups {
+    port_delays $core($group) {} $functional_delay $patterns
+  }
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set group [expr {$chain / 4}]
+    port_delays $core($group) {} $scan_delay [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+  }
+  # Both test inputs reach every group. In the views each group's copy of the clock gets them, or the
+  # view would keep the checks of the first group alone.
+  port_delays $core(0) {} $scan_enable_delay scan_en
+  port_delays $core(0) {} $test_mode_delay test_mode
+  if {$views} {
+    for {set group 1} {$group < 4} {incr group} {
+      port_delays $core($group) -add_delay $scan_enable_delay scan_en
+      port_delays $core($group) -add_delay $test_mode_delay test_mode
+    }
+  }
 }
 
 # SHIFT PORTS
-# Each port is timed against the shift clock of the stagger group whose registers it meets. Chain c
-# lies in group c/4.
 if {$sdc_mode in {flow shift}} {
   set added [expr {$sdc_mode eq "flow" ? "-add_delay" : ""}]
-  set port_groups {
-    0 {desc_valid desc_data* desc_ready}
-    1 {req_in_* occ_*}
-    2 {verdict_* pipe_id*}
-    3 {rst_n release_* req_out_* ans_* crd_*}
-  }
   for {set group 0} {$group < 4} {incr group} {
     set shift($group) [at_mean_arrival shift_ph$group]
   }
   foreach {group patterns} $port_groups {
-    set inputs [get_ports -filter "direction == input" $patterns]
-    set outputs [get_ports -filter "direction == output" $patterns]
-    set_input_delay {*}$shift($group) {*}$added -max $functional_delay $inputs
-    set_input_delay {*}$shift($group) {*}$added -min 0 $inputs
-    set_output_delay {*}$shift($group) {*}$added -max $functional_delay $outputs
-    set_output_delay {*}$shift($group) {*}$added -min 0 $outputs
+    port_delays $shift($group) $added $functional_delay $patterns
   }
   for {set chain 0} {$chain < 16} {incr chain} {
     set group [expr {$chain / 4}]
-    set_input_delay {*}$shift($group) {*}$added -max $scan_shift_delay [get_ports "scan_in\[$chain\]"]
-    set_input_delay {*}$shift($group) {*}$added -min 0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$shift($group) {*}$added -max $scan_shift_delay [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$shift($group) {*}$added -min 0 [get_ports "scan_out\[$chain\]"]
+    port_delays $shift($group) $added $scan_shift_delay [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
   }
-  set_input_delay {*}$shift(0) {*}$added -max $scan_enable_delay [get_ports scan_en]
-  set_input_delay {*}$shift(0) {*}$added -min 0 [get_ports scan_en]
-  set_input_delay {*}$shift(0) {*}$added -max $test_mode_delay [get_ports test_mode]
-  set_input_delay {*}$shift(0) {*}$added -min 0 [get_ports test_mode]
+  port_delays $shift(0) $added $scan_enable_delay scan_en
+  port_delays $shift(0) $added $test_mode_delay test_mode
 }
