@@ -47,6 +47,8 @@ STEPS_floorplan    = do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_ta
 STEPS_grid         = do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 STEPS_global_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 STEPS_place        = do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+STEPS_cts          = do-4_1_cts do-4_cts
+STEPS_global_route = do-5_1_grt
 
 # $(1) stamp, $(2) stamp of the stage before, $(3) input files
 define stamp
@@ -59,17 +61,25 @@ endef
 .PHONY: pnr-force
 pnr-force:
 
+# The top's picture names its partitions, and the partition's names none of
+# its cells.
+PICTURE_NAMES_adm_pipe = false
+PICTURE_NAMES_adm_top = true
+
+# Scripts of the stage reports
+REPORT_SCRIPTS = $(FLOW_SCRIPTS)/report_stage.tcl $(FLOW_SCRIPTS)/clock_trees.tcl
+
 # STAGES OF ONE LEVEL
 
 # $(1) short name (pipe, top), $(2) design, $(3) netlist, $(4) SDC, $(5) extra
 # inputs of the first stage, $(6) floorplan script, $(7) grid script, $(8) pin
-# script
+# script, $(9) script after the clock tree
 define level_stages
 $(1)_DIR     = $(PNR_BUILD)/$(2)
 $(1)_RESULTS = $$($(1)_DIR)/results/asap7/$(2)/base
 $(1)_STAMPS  = $$($(1)_DIR)/stamps
 
-$$($(1)_STAMPS)/synth.hash: pnr-force
+$$($(1)_STAMPS)/synth.hash: $(3) pnr-force
 	@$$(call stamp,$$@,,$(3) $(4) $(5) $(ADM_ROOT)/flow/$(2)/config.mk $(ADM_ROOT)/flow/outline.mk $(ADM_ROOT)/tools/pnr.mk)
 $$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/$(6) $(FLOW_SCRIPTS)/tapcell.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
@@ -80,7 +90,15 @@ $$($(1)_STAMPS)/global_place.hash: $$($(1)_STAMPS)/grid.hash pnr-force
 $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/global_place.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/dont_use.tcl)
 $$($(1)_STAMPS)/report.hash: $$($(1)_STAMPS)/place.hash pnr-force
-	@$$(call stamp,$$@,$$<,$(FLOW_SCRIPTS)/report_placed.tcl)
+	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
+$$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(if $(9),$(FLOW_SCRIPTS)/$(9) $(FLOW_SCRIPTS)/clock_trees.tcl))
+$$($(1)_STAMPS)/cts_report.hash: $$($(1)_STAMPS)/cts.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
+$$($(1)_STAMPS)/global_route.hash: $$($(1)_STAMPS)/cts.hash pnr-force
+	@$$(call stamp,$$@,$$<,)
+$$($(1)_STAMPS)/global_route_report.hash: $$($(1)_STAMPS)/global_route.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.hash
 	mkdir -p $$($(1)_RESULTS)
@@ -104,25 +122,42 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place.hash $$($(1)_RESULTS)/3_3_pl
 	cp $$($(1)_RESULTS)/3_6_place_repair_timing.odb $$@
 
 $$($(1)_DIR)/placed.def: $$($(1)_STAMPS)/report.hash $$($(1)_RESULTS)/3_place.odb
-	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed \
-	  REPORT_STAGE=3_place REPORT_DIR=$$($(1)_DIR))
+	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_placed \
+	  REPORT_STAGE=3_place REPORT_DIR=$$($(1)_DIR) REPORT_NAME=placed)
+
+# The clock tree and global routing, each with its own report folder
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.hash $$($(1)_RESULTS)/3_place.odb
+	$$(call orfs,$(2),$(STEPS_cts))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/global_route.hash $$($(1)_RESULTS)/4_cts.odb
+	$$(call orfs,$(2),$(STEPS_global_route))
+
+$$($(1)_DIR)/cts/cts.def: $$($(1)_STAMPS)/cts_report.hash $$($(1)_RESULTS)/4_cts.odb
+	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_cts \
+	  REPORT_STAGE=4_cts REPORT_DIR=$$($(1)_DIR)/cts REPORT_NAME=cts)
+
+$$($(1)_DIR)/global_route/global_route.def: $$($(1)_STAMPS)/global_route_report.hash $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_global_route \
+	  REPORT_STAGE=5_1_grt REPORT_DIR=$$($(1)_DIR)/global_route REPORT_NAME=global_route)
 
 # An error leaves the window open, so the session is given a time limit.
 $$($(1)_DIR)/layout.png: $$($(1)_DIR)/placed.def $(FLOW_SCRIPTS)/picture.tcl
-	PICTURE_VIEWS=$$($(1)_DIR)/views.txt PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_WIDTH=600 \
+	PICTURE_VIEWS=$$($(1)_DIR)/views.txt PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_SIZE=560 PICTURE_NAMES=$$(PICTURE_NAMES_$(2)) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash $(FLOW_SCRIPTS)/picture.tcl
 
-.PHONY: $(1)-floorplan $(1)-grid $(1)-global-place $(1)-place $(1)-picture
+.PHONY: $(1)-floorplan $(1)-grid $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-picture
 $(1)-floorplan: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb
 $(1)-grid: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_DIR)/placed.def
+$(1)-cts: $$($(1)_DIR)/cts/cts.def
+$(1)-global-route: $$($(1)_DIR)/global_route/global_route.def
 $(1)-picture: $$($(1)_DIR)/layout.png
 endef
 
 # PARTITION
 
-$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl))
+$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl,cts_pipe.tcl))
 
 # Views of the placed partition for the top, each corner in a session of its
 # own so that the fast view doesn't take the slow corner's clock-to-output.
@@ -136,8 +171,9 @@ $(PIPE_VIEWS)/adm_pipe.lef: $(pipe_STAMPS)/views.hash $(pipe_RESULTS)/3_place.od
 	cp $(PIPE_SDC) $(pipe_RESULTS)/3_place_views.sdc
 	$(call orfs,adm_pipe,do-generate_abstract ABSTRACT_SOURCE=3_place_views CORNERS=slow SDC_FOR_VIEWS=1)
 	$(call orfs,adm_pipe,do-generate_abstract ABSTRACT_SOURCE=3_place_views CORNERS=fast SDC_FOR_VIEWS=1)
+	$(call orfs,adm_pipe,do-generate_abstract ABSTRACT_SOURCE=3_place_views CORNERS=typical SDC_FOR_VIEWS=1)
 	mkdir -p $(PIPE_VIEWS)
-	cp $(pipe_RESULTS)/adm_pipe_slow.lib $(pipe_RESULTS)/adm_pipe_fast.lib $(PIPE_VIEWS)/
+	cp $(pipe_RESULTS)/adm_pipe_slow.lib $(pipe_RESULTS)/adm_pipe_fast.lib $(pipe_RESULTS)/adm_pipe_typical.lib $(PIPE_VIEWS)/
 	cp $(pipe_RESULTS)/adm_pipe.lef $(PIPE_VIEWS)/adm_pipe.lef
 
 .PHONY: pipe-views

@@ -31,6 +31,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# Sign-off reads the partition at the typical corner too, so its views are
+# also written from this one.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
 # FLOORPLAN
 
 include $(ADM_ROOT)/flow/outline.mk
@@ -64,6 +68,18 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ADM_FLOW)/dont_use.tcl
+
+# CLOCK TREE
+
+# Port budgets follow the tree, so the stock repair after the tree gives way
+# to cts_pipe.tcl, which reads the constraints again, balances the four group
+# trees against each other and repairs setup and hold. The hold margin covers
+# the partition's hold in flat timing at the top.
+export CTS_ARGS               = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ADM_FLOW)/cts_pipe.tcl
+export ADM_SDC_FILE           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 15
 
 # ROUTING LAYERS
 
