@@ -48,7 +48,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 name = "adm_pipe"
 lef = "build/pnr/adm_pipe/views/adm_pipe.lef"
 gds = "build/pnr/adm_pipe/final/adm_pipe.gds"
-lib = { slow = "build/pnr/adm_pipe/views/adm_pipe_slow.lib", fast = "build/pnr/adm_pipe/views/adm_pipe_fast.lib" }
+lib = { slow = "build/pnr/adm_pipe/views/adm_pipe_slow.lib", typical = "build/pnr/adm_pipe/views/adm_pipe_typical.lib", fast = "build/pnr/adm_pipe/views/adm_pipe_fast.lib" }
 
 # PORT BUDGETS
 # The locked budgets name the sign-off modes in which each link is specified. The links are also timed in the
