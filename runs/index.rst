@@ -1,0 +1,50 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV and the
+specification's uncertainty, from the flow's own reports unless the record says otherwise. Hold is the worst hold
+slack at the fast corner. Area is standard-cell area without macros or partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - level
+     - RTL commit
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - cell area um2
+   * - ``pipe_place_01``
+     - adm_pipe
+     - before 9da5637 (working tree of 22:13)
+     - placement
+     - -24.5
+     - -894
+     - not read
+     - not routed
+     - not run
+     - 7,046
+   * - ``place_02``
+     - adm_pipe
+     - 311629a
+     - placement
+     - +13.3
+     - 0
+     - +0.6 (ideal clocks)
+     - not routed
+     - not run
+     - 5,163
+   * - ``place_02``
+     - adm_top
+     - 311629a
+     - placement
+     - +72.6
+     - 0
+     - +0.3 (ideal clocks)
+     - not routed
+     - not run
+     - 5,502

@@ -8,7 +8,7 @@ ASAP7 at an 800 MHz core clock as eight hardened partitions (`adm_pipe`) and a t
 crossbar, the pool sum, a 512-bit through bus and the test clock controller, with full scan on four staggered shift
 clocks.
 
-![placed partition and top](runs/layout.png)
+![placed partition adm_pipe: egress banks west, ingress banks and egress thresholds east, ingress thresholds at the outer edge](runs/adm_pipe_placed.png)
 
 The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`, `design_review.rst`,
 `verification.rst`). Run records are in `runs/`.
