@@ -1,4 +1,4 @@
-// One credit-based plane of the exchange crossbar, matching sources and destinations each cycle.
+// One credit-based plane of the exchange crossbar, matching sources and destinations in two rounds each cycle.
 module adm_xbar_plane #(
   parameter int WIDTH      = 24,
   parameter bit SOURCE_TAG = 1'b1
@@ -19,13 +19,18 @@ module adm_xbar_plane #(
 
   localparam logic [2:0] QUEUE_DEPTH = 3'd6;
 
-  logic [7:0]       want [8];        // [source][destination]
-  logic [7:0]       take [8];        // [source] one-hot destination
+  logic [7:0]       want [8];            // [source][destination]
+  logic [7:0]       take [8];            // [source] one-hot destination
   logic [WIDTH-1:0] take_data [8];
-  logic [7:0]       grant [8];       // [destination] one-hot source
-  logic [7:0]       granted_by [8];  // [source] destinations granting it
-  logic [7:0]       accept [8];      // [source] one-hot destination
-  logic [7:0]       match [8];       // [destination] one-hot source
+  logic [7:0]       grant_first [8];     // [destination] one-hot source
+  logic [7:0]       granted_first [8];   // [source] destinations granting it
+  logic [7:0]       accept_first [8];    // [source] one-hot destination
+  logic [7:0]       source_granted;
+  logic [7:0]       destination_matched;
+  logic [7:0]       grant_second [8];
+  logic [7:0]       granted_second [8];
+  logic [7:0]       accept_second [8];
+  logic [7:0]       match [8];           // [destination] one-hot source
   logic [7:0]       match_any;
   logic [2:0]       match_source [8];
   logic [WIDTH-1:0] match_data [8];
@@ -76,22 +81,45 @@ module adm_xbar_plane #(
     return index;
   endfunction
 
-  // GRANT, ACCEPT
+  // FIRST ROUND
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       logic [7:0] requests;
       for (int s = 0; s < 8; s++) begin
         requests[s] = want[s][d];
       end
-      grant[d] = (credit_count[d] != 3'd0) ? pick_next(requests, grant_pointer[d]) : 8'd0;
+      grant_first[d] = (credit_count[d] != 3'd0) ? pick_next(requests, grant_pointer[d]) : 8'd0;
     end
     for (int s = 0; s < 8; s++) begin
       for (int d = 0; d < 8; d++) begin
-        granted_by[s][d] = grant[d][s];
+        granted_first[s][d] = grant_first[d][s];
       end
-      accept[s] = pick_next(granted_by[s], accept_pointer[s]);
-      take[s] = accept[s];
-      sent[s] = accept[s] != 8'd0;
+      source_granted[s] = granted_first[s] != 8'd0;
+      accept_first[s] = pick_next(granted_first[s], accept_pointer[s]);
+    end
+  end
+
+  // SECOND ROUND
+  // Destinations whose first grant was refused grant again, among the sources that had no grant at all.
+  // The second round uses the same pointers but never moves them, so that no source can be passed over
+  // for good.
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
+      logic [7:0] requests;
+      destination_matched[d] = 1'b0;
+      for (int s = 0; s < 8; s++) begin
+        requests[s] = want[s][d] && !source_granted[s];
+        destination_matched[d] = destination_matched[d] | accept_first[s][d];
+      end
+      grant_second[d] = (credit_count[d] != 3'd0 && !destination_matched[d]) ? pick_next(requests, grant_pointer[d]) : 8'd0;
+    end
+    for (int s = 0; s < 8; s++) begin
+      for (int d = 0; d < 8; d++) begin
+        granted_second[s][d] = grant_second[d][s];
+      end
+      accept_second[s] = pick_next(granted_second[s], accept_pointer[s]);
+      take[s] = accept_first[s] | accept_second[s];
+      sent[s] = take[s] != 8'd0;
     end
   end
 
@@ -99,7 +127,7 @@ module adm_xbar_plane #(
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       for (int s = 0; s < 8; s++) begin
-        match[d][s] = accept[s][d];
+        match[d][s] = take[s][d];
       end
       match_any[d] = match[d] != 8'd0;
       match_source[d] = encode(match[d]);
@@ -110,6 +138,8 @@ module adm_xbar_plane #(
     end
   end
 
+  // POINTERS AND CREDITS
+  // Only first-round matches move the pointers.
   always_ff @(posedge clk_arbiter) begin
     if (!rst_arbiter_n) begin
       for (int d = 0; d < 8; d++) begin
@@ -121,14 +151,14 @@ module adm_xbar_plane #(
       dst_valid <= '0;
     end else begin
       for (int d = 0; d < 8; d++) begin
-        if (match_any[d]) begin
+        if (destination_matched[d]) begin
           grant_pointer[d] <= match_source[d];
         end
         credit_count[d] <= credit_count[d] - 3'(match_any[d]) + 3'(dst_credit[d]);
       end
       for (int s = 0; s < 8; s++) begin
-        if (sent[s]) begin
-          accept_pointer[s] <= encode(accept[s]);
+        if (source_granted[s]) begin
+          accept_pointer[s] <= encode(accept_first[s]);
         end
       end
       src_credit <= sent;
