@@ -1,6 +1,6 @@
 // Ingress view: min, shared and headroom counters per port and priority group, checked against their thresholds.
 module adm_ing_view #(
-  parameter int CREDIT_QUEUE_DEPTH = 8     // credit queue slots per bank
+  parameter int CREDIT_QUEUE_DEPTH = 16    // credit queue slots per bank
 ) (
   input  logic        clk,
   input  logic [7:0]  clk_queue,      // clock of each credit queue, bank b source s at bit 2b+s

@@ -137,8 +137,8 @@ module adm_pipe #(
   logic [7:0] ingress_queue_clk;
   logic [3:0] egress_queue_clk;
 
-  assign ingress_queue_clk = {8{clk_g2}};
-  assign egress_queue_clk = {clk_g3, clk_g3, clk_g2, clk_g1};
+  assign ingress_queue_clk = {{7{clk_g2}}, clk_g0};
+  assign egress_queue_clk = {clk_g3, clk_g3, clk_g1, clk_g1};
 
   // GROUP 0: DESCRIPTOR INTAKE, CONFIGURATION AND INGRESS VIEW
   adm_desc_intake #(
