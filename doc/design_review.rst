@@ -16,20 +16,20 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - fix, or reason for none
      - covered by
    * - R1
-     - Lookups of entries X, Y, X in consecutive cycles: the second read of X falls in the cycle of the first one's write, the bank returns the old word, and a charge is lost. A credit drained just after a lookup of its entry loses the lookup's charge the same way.
+     - Lookups of entries X, Y, X in consecutive cycles. The second read of X falls in the cycle of the first one's write, the bank returns the old word, and a charge is lost. A credit drained just after a lookup of its entry loses the lookup's charge the same way.
      - high
      - Every read-modify-write compares its word with the updates still in flight (decide and write stages) and takes the newest. The memory wrapper's old-word behaviour is specified.
-     - Murphi model of the counter engine; bench run ``bypass``
+     - Murphi model of the counter engine, bench run ``bypass``
    * - R2
      - The bank was chosen by the priority group alone. Group-0 traffic over 16 ports put every lookup and credit in one bank, credits never drained, and a cycle model gave 0.54 to 0.68 admissions a cycle.
      - high
-     - Bank is ``port[1:0] XOR group[1:0]`` (queue on egress). Credit queues 16 deep, sized by the throughput run.
-     - bench runs ``single_class`` and ``uniform``
+     - Bank is ``port[1:0] XOR group[1:0]`` (queue on egress). Credit queues of 8 slots per bank, confirmed by the throughput runs.
+     - bench run ``classes``
    * - R3
      - Under a steady permutation every egress view is busy in every cycle, so an egress threshold write waiting for a free port cycle never gets one. Its in-order verdict blocks the tracker and ``desc_ready`` stays low.
      - high
      - The write travels on the request plane to the own egress view, flagged as a write, and takes an arbitration slot like a reservation. Its answer retires the verdict.
-     - bench run ``config_traffic`` under permutation and hot-spot traffic
+     - bench run ``config``, under permutation and hot-spot traffic
    * - R4
      - Three 20-bit ingress counters need 60 bits, and the ingress bank word has 46.
      - medium
@@ -39,7 +39,7 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - The loop from the transfer that takes a tracker entry to the one that reuses it was 19 cycles with registered counts. Depth 16 gave 16/19 = 842 milli.
      - high
      - Entry counted at the transfer and freed in its retirement cycle, loop 17 cycles. Depth floor taken from the throughput run with contention, then set between the floor and 32 nearest the size estimate.
-     - bench runs ``workload`` and ``hotspot``; throughput at the floor depth
+     - bench runs ``workload`` and ``contention`` (three sources meeting one destination), throughput at the floor depth
    * - R6
      - Stagger gates with ``scan_en`` on their test pin pass ``clk`` to every group in shift, so every scan flop shifts on every core edge.
      - high
@@ -49,7 +49,7 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - With ``test_mode`` and ``scan_en`` held by case analysis in the flow, every stagger gate enable is a constant 1, and the kit's clock gate then passes no edge in the timer. No register behind a gate is clocked and repair sees nothing.
      - high
      - Each stagger enable comes from a controller register. The flow leaves ``test_mode`` and ``scan_en`` free, and only the sign-off modes apply case analysis.
-     - CI flow through global placement; ``signoff run --early`` in every mode
+     - CI flow through global placement, ``signoff run --early`` in every mode
    * - R8
      - With ``scan_en`` held in every mode its transitions are never timed. Freed in shift with 2.0 ns of input delay, it misses the next phase, 1.25 ns later, by 0.9 ns.
      - high
@@ -69,12 +69,12 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - Pool size lowered to 800 while the shared use is 900 makes the difference wrap to about 1,048,549, and every shared check passes.
      - medium
      - Difference clamped at zero and the product at the counter maximum. The overrun bound is stated, and the pool size must leave room for it.
-     - bench run ``pool_shrink``
+     - bench run ``pool``
    * - R12
      - Crossbar queues of 4 entries equal their credit loop, so one more register in the loop gives 4/5 = 800 milli.
      - medium
-     - Source FIFOs and destination queues 6 deep against loops of 4 cycles, each loop written out cycle by cycle in the plan.
-     - bench run ``permutation``
+     - Source buffers and destination queues 6 deep against loops of 4 cycles, each loop written out cycle by cycle in the plan.
+     - bench run ``contention`` (fixed permutation)
    * - R13
      - In shift the scan flop's D check and the macros' input checks stay timed, so a path from group k to group k+1 has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func.
      - medium
@@ -84,27 +84,27 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - The macros alone give 18.4 mW a partition, about 2.5 W/mm2 at peak. A grid like the kit's reaches 1.9 to 2.1% at the top against its 2.0%, and 3.7 to 4.4% with point feeds at the bumps.
      - medium
      - Power derived in the plan. M8 and M9 straps sized from it, bumps feeding over their pad area. Split revisited before the RTL freeze if the top is still short.
-     - own IR script at 1.25 times peak in func and shift; sign-off ``ir`` at both levels
+     - own IR script at 1.25 times peak in func and shift, sign-off ``ir`` at both levels
    * - S1
      - Every source has one FIFO per plane. A request waiting for a busy destination holds the requests behind it to idle destinations, which lowers throughput under a hot spot.
      - medium
-     - None in this pass. Per-destination queues at every source would cost about 18,000 flops at the top. The loss is measured and listed as open.
-     - separate bench run ``head_of_line``
+     - First left open, because queues per destination at every source would cost about 18,000 flops at the top. A first bench run then gave 453 milli on the workload, so each source now keeps its six messages in age order, any of which may leave, and two grant-and-accept rounds per cycle match sources to destinations.
+     - bench runs ``workload`` and ``contention``
    * - S2
      - The scan enable could change while some group was still clocked, and the number of capture pulses was not fixed, so a capture could see a half-shifted state.
      - high
      - On every change of ``scan_en`` all groups stop for 8 cycles, shift starts with group 0, a shift frame always ends with group 3, and capture gives exactly two pulses to every group. The flops' scan enable changes only inside the stop.
-     - scan shift simulation through every chain; four-state simulation
+     - scan shift simulation through every chain, four-state simulation
    * - S3
      - A credit queue with one free slot could receive a rollback and a remote credit in the same cycle and overflow.
      - high
-     - A queue accepts credits only while two slots are free. Otherwise the view lowers its ready, holding every credit source and the lookup, and the queue drains.
-     - bench run ``backpressure``; Murphi model of the counter engine
+     - Each bank has one queue per credit source, so a queue takes at most one credit a cycle. While any queue is full the view lowers its ready, holding every credit source and the lookup, and the queues drain.
+     - bench run ``backpressure``, Murphi model of the counter engine
    * - S4
      - The overrun bound of 8 x 4 x largest charge left out the registers between a decision and the total and between the received sum and the limit.
      - medium
-     - The plan counts the path register by register: 9 cycles, so at most 8 x 9 x 1023 = 73,656 units.
-     - bench run ``pool_shrink``, which measures the overrun against the bound
+     - The plan counts the path register by register: 10 cycles, so at most 8 x 10 x 1023 = 81,840 units.
+     - bench run ``pool``, which measures the overrun against the bound
    * - S5
      - Shift sign-off with ``scan_en`` held at 1 holds the functional clock gates' test pins at 1, so the timer passes no edge through them and the registers behind them are not timed in shift.
      - high
@@ -114,4 +114,4 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - A release named one class for both views and the answer carried no egress class, so a release could not credit the classes that were charged.
      - high
      - The answer carries the egress class, the verdict reports both classes, and the release carries both and credits exactly those.
-     - bench run ``workload`` with the final counter check; Murphi model of the reservation protocol
+     - bench run ``workload`` with the final counter check, Murphi model of the reservation protocol

@@ -1,12 +1,15 @@
 Creedite-ADM integration notes
 ==============================
 
-Creedite-ADM (``adm_top``) is handed to chip integration as one hard block of about 380 by 288 um, with eight copies of the hardened partition ``adm_pipe`` inside it.
+Creedite-ADM (``adm_top``) is handed to chip integration as one hard block with eight copies of the hardened partition ``adm_pipe`` inside it. The block is about 4:3, and its latest placement measured 404 by 309 um. The outline follows the netlist until the RTL is frozen.
 These notes give what the chip around it must provide and what it gets back.
 Formats and rules at the ports are in *Creedite-ADM interface*, and sizes and budgets are derived in *Creedite-ADM plan*.
 
 Ports and edges
 ---------------
+
+Power enters from bumps on a 50 um pitch over the whole outline, VDD and VSS offset by half a pitch, onto M8 and M9 straps.
+The block uses M1 to M7 for signals.
 
 ===================  ============  ==========================================  =========================
 edge                 direction     ports                                       budget at the pin
@@ -66,7 +69,7 @@ Every register with a reset enters reset 4 cycles after ``rst_n`` falls at the p
 Test protocol
 -------------
 
-The block has full scan: every flop is a scan flop, the controller's own registers aside, and the functional clock gates take the scan enable on their test pin.
+The block has full scan. Every flop is a scan flop, the controller's own registers aside, and the functional clock gates take the scan enable on their test pin.
 There are 136 chains: 16 per partition (four per stagger group) and 8 at the top (two per group), each with its own pin pair.
 
 ==============  =========================================  ==========================
@@ -111,6 +114,6 @@ The macros have typical timing views only, so every figure through them is an es
 What is open
 ------------
 
-* A crossbar source has one FIFO, so a request waiting for a busy destination holds the requests behind it. The cost is measured by its own bench run and not fixed.
 * The first synthesis of the partition came to 42,417 instances against the planned 25,000, mostly in the credit queues. The outline and the die size are redone once the queue depth is set.
 * Timing through the macros rests on their typical views.
+* The ``workload`` and ``classes`` runs reach 830 and 840 milli against the 1000 required, on release patterns that are not admissible for the credit plane. Those runs are being changed, and the figure is open until they pass.

@@ -69,7 +69,7 @@ port                        dir    width  group  use
 ``req_out_valid``           out    1      3      request plane, this pipeline as source
 ``req_out_dst``             out    3      3      destination pipeline
 ``req_out_data``            out    24     3      request message
-``req_out_credit``          in     1      3      one slot of this source's request FIFO freed
+``req_out_credit``          in     1      3      one slot of this source's request buffer freed
 ``req_in_valid``            in     1      1      request plane, this pipeline as destination
 ``req_in_src``              in     3      1      source pipeline
 ``req_in_data``             in     24     1      request message
@@ -82,7 +82,7 @@ port                        dir    width  group  use
 ``crd_out_valid``           out    1      3      ingress credit to the source of a released cell
 ``crd_out_dst``             out    3      3      source pipeline of the released cell
 ``crd_out_data``            out    19     3      credit message
-``crd_out_credit``          in     1      3      one slot of this pipeline's credit FIFO freed
+``crd_out_credit``          in     1      3      one slot of this pipeline's credit buffer freed
 ``crd_in_valid``            in     1      3      ingress credit for this pipeline
 ``crd_in_data``             in     19     3      credit message
 ``crd_in_credit``           out    1      3      one slot of the credit input queue freed
@@ -209,7 +209,7 @@ A release credits exactly the classes it names.
 The egress counter ``eg_class`` of entry ``{dst_port, queue}`` is credited in the pipeline that takes the release.
 The ingress counter ``in_class`` of entry ``{src_port, pg}`` is credited in pipeline ``src_pipe``, through the credit plane.
 With ``in_class`` 3 the credit message is still sent on the credit plane, and the source pipeline ignores it.
-The design does not check a release against earlier verdicts; a release that credits more than was charged sets the error flag (see `Counters`_).
+The design does not check a release against earlier verdicts. A release that credits more than was charged sets the error flag (see `Counters`_).
 
 Threshold words and pool sizes
 ------------------------------
@@ -297,6 +297,7 @@ Each view applies lookups (cell lookups, reservations and threshold writes) and 
 * A credit that reaches the view in the same cycle as a lookup of the same entry is applied after that lookup.
 * Two credits that reach the ingress view in one cycle (a rollback and a remote release) are both applied. Their order does not change the result.
 * A credit subtracts its size from the counter of its class. A credit that would take the counter below zero leaves it at zero and sets the pipeline's error flag.
+* When a lookup takes up queued credits of its entry, the credits are applied first, saturating at zero, and the charge is added after them. A cell that meets an excess credit therefore leaves its counter at its own size, not at zero.
 * A credit of size 0, or of class 3 (none), does nothing.
 
 The error flag of a pipeline covers both of its views. It is cleared only by reset, and every verdict carries it.
@@ -310,8 +311,8 @@ Rollbacks
 
 When a reservation is rejected, the ingress charge of its cell is taken back.
 The rollback credits the class named in the verdict's ``in_class`` of entry ``{src_port, pg}`` in the source pipeline by the cell's size.
-It reaches the ingress view in the cycle in which the cell's tracker entry retires, which is the cycle before its verdict first shows on ``verdict_valid``.
-Each pipeline therefore makes at most one rollback a cycle.
+It reaches the ingress view from a register in the cycle after the cell's tracker entry retires, which is the cycle in which its verdict first shows on ``verdict_valid`` unless the verdict port is held.
+The register holds the rollback while the ingress view is not ready, and the next rejected cell does not retire until it has gone, so each pipeline makes at most one rollback a cycle.
 Whether a later cell sees the rollback follows from the cycle of its own lookup (see `Latencies and order at the ports`_).
 
 Configuration
@@ -329,17 +330,29 @@ Verdict order and the tracker
 -----------------------------
 
 Every descriptor takes a tracker entry at its transfer.
-Entries retire in descriptor order, one per cycle, and each retirement is one verdict transfer.
-A dropped cell and a configuration descriptor other than an egress threshold write are complete at once, but still retire in order.
-``desc_ready`` is low when all ``TRACKER_DEPTH`` entries (20 in this build) are taken, and an entry that retires can be taken again by a transfer in the next cycle.
-While ``verdict_ready`` is low, nothing retires, the tracker fills, and ``desc_ready`` falls.
+Entries retire in descriptor order, at most one per cycle, and each retirement leads to exactly one verdict transfer, which comes later while ``verdict_ready`` is low.
+A cell is complete at its answer, or at its ingress result when dropped there. An ingress threshold write is complete at its ingress result, an egress threshold write at its answer, and every other configuration at once. All of them still retire in order.
+``desc_ready`` is low when all ``TRACKER_DEPTH`` entries (a parameter of ``adm_pipe``, 16 to 32) are taken, and an entry that retires can be taken again by a transfer in the next cycle.
+While ``verdict_ready`` is low, one more entry can retire into a holding register behind the verdict register, then nothing retires, the tracker fills, and ``desc_ready`` falls.
+Up to ``TRACKER_DEPTH`` + 2 descriptors can therefore lie between their transfer and their verdict's transfer.
+
+Throughput
+----------
+
+Every pipeline sustains one descriptor, one release and one rollback a cycle when the traffic is admissible for the crossbar:
+
+* In every cycle the reservations of the eight pipelines go to eight different destination pipelines, and the ingress credits of the eight releases go to eight different source pipelines, as in a permutation that may change from cycle to cycle.
+* Bursts in which several sources meet one destination are carried at full rate as long as every destination receives at most one message a cycle over the burst, because the tracker covers the extra delay.
+* ``verdict_ready`` is high, and ready is not held low by full credit queues.
+
+Traffic that offers one destination more than one message a cycle over time can't be carried at full rate by any crossbar, and the rate then follows the destination.
 
 Pool totals
 -----------
 
 Each partition keeps the shared total of each of its views, the sum of the view's shared counters, and sends both on ``occ_out``.
 A total is at most 2^20 - 1 and holds there if the sum is larger.
-The charge of a lookup that the view takes in cycle ``a`` shows on ``occ_out`` from cycle ``a + 5``. A credit shows 5 cycles after the cycle in which it is drained into its counter or taken into a lookup.
+The charge of a lookup that the view takes in cycle ``a`` shows on ``occ_out`` from cycle ``a + 6``. A credit shows 6 cycles after the cycle in which it is drained into its counter or taken into a lookup.
 
 The top sums the eight totals of each view and returns both sums on every partition's ``occ_in``:
 
@@ -350,8 +363,8 @@ The top sums the eight totals of each view and returns both sums on every partit
 
 The sum therefore reaches the partition's pin register 4 cycles after the totals it was made from.
 A lookup uses the sum that was on ``occ_in`` in the cycle before the view took it.
-A charge is first seen by lookups that the views take 9 cycles later, in every pipeline.
-In those 9 cycles each pipeline can charge 9 lookups shared on a stale sum, so the shared use of a view can pass its pool size by at most 8 x 9 x 1023 = 73,656 units.
+A charge is first seen by lookups that the views take 10 cycles later, in every pipeline.
+In those 10 cycles each pipeline can charge 10 lookups shared on a stale sum, so the shared use of a view can pass its pool size by at most 8 x 10 x 1023 = 81,840 units.
 The pool size must be set at least that far below the buffer that the view guards.
 
 Latencies and order at the ports
@@ -360,7 +373,7 @@ Latencies and order at the ports
 The counter rules above order lookups and credits by the cycle in which they reach their view.
 The ports show those cycles only within bounds.
 The table gives the latency of each step without contention, which is also its least latency.
-A step marked "or more" can be held by the resource named.
+A step with an entry under "held by" takes longer while that resource holds it.
 
 =====================================  ========================================  =======  ===========================================
 from                                   to                                        cycles   held by
@@ -372,11 +385,12 @@ ingress lookup                         ``req_out_valid``                        
 egress lookup                          ``ans_out_valid``                         4
 ``ans_out_valid``                      ``ans_in_valid`` at the source            2
 ``ans_in_valid``                       retirement                                2        earlier entries, ``verdict_ready``
-retirement                             ``verdict_valid``                         1
-release transfer                       egress credit reaches the egress view     1        earlier releases, view not ready, credit FIFO
+retirement                             ``verdict_valid``                         1        ``verdict_ready``
+retirement                             rollback reaches the ingress view         1        ingress view not ready
+release transfer                       egress credit reaches the egress view     2        earlier releases, view not ready, credit plane credits
 release transfer                       ``crd_out_valid``                         2        as above
 ``crd_out_valid``                      ``crd_in_valid`` at the source pipeline   2        destination arbiter, input queue credits
-``crd_in_valid``                       ingress credit reaches the ingress view   1        earlier credits, ingress view not ready
+``crd_in_valid``                       ingress credit reaches the ingress view   2        earlier credits, ingress view not ready
 =====================================  ========================================  =======  ===========================================
 
 From these, with ``t`` the cycle of a descriptor's transfer and ``v`` the cycle in which its verdict first shows on ``verdict_valid``:
@@ -387,12 +401,15 @@ event                               cycle in which it reaches its view
 ingress lookup, cell sent on        from ``t + 1`` to ``v - 16``
 ingress lookup, cell dropped        from ``t + 1`` to ``v - 5``
 egress lookup of the reservation    from ``t + 8`` to ``v - 9``
-rollback of a rejected cell         exactly ``v - 1``
-egress credit of a release          from ``r + 1``, with ``r`` the release transfer
-ingress credit of a release         from ``r + 5`` in pipeline ``src_pipe``
+rollback of a rejected cell         from ``u + 2`` to ``v + 2``
+egress credit of a release          from ``r + 2``, with ``r`` the release transfer
+ingress credit of a release         from ``r + 6`` in pipeline ``src_pipe``
 ==================================  ========================================
 
-Without contention a cell's verdict shows 17 cycles after its transfer, and a dropped cell's 6 cycles after.
+For the rollback, ``u`` is the cycle in which the verdict two places earlier in order was transferred.
+While ``verdict_ready`` stays high and the ingress view is ready, the rollback reaches the view in exactly cycle ``v``.
+
+Without contention a cell's verdict shows 17 cycles after its transfer, a dropped cell's 6 cycles after, and that of a configuration which completes at once 4 cycles after.
 Where the intervals of a lookup and a credit of one entry do not overlap, their order is fixed by the rules in `Counters`_.
 Where they overlap the order is free, and a testbench must accept the verdict that either order gives.
 Once all traffic has stopped and the credit queues have drained (64 idle cycles), every counter equals the charges that the verdicts report minus the credits given, whatever the order was, provided that no credit exceeded its counter.
@@ -405,18 +422,18 @@ The table gives, for every resource that two requests can reach in one cycle, wh
 ===============================  ========================================================================================
 resource                         outcome
 ===============================  ========================================================================================
-one counter entry                Lookups in the order taken, each seeing all earlier ones. A credit reaching the view in the same cycle as a lookup of the entry is applied after it. Two credits in one cycle: both applied, order free, same result.
-one counter bank                 A lookup owns the bank's read port. Credits wait in the bank's credit queue and are applied in cycles with no lookup to the bank, or taken into a lookup of their own entry. When fewer than two slots are free, the view's ``ready`` falls and the queue drains. Seen at the ports only as back-pressure.
+one counter entry                Lookups in the order taken, each seeing all earlier ones. A credit reaching the view in the same cycle as a lookup of the entry is applied after it. Two credits in one cycle are both applied, in either order with the same result.
+one counter bank                 A lookup owns the bank's read port. Credits wait in the bank's credit queues and are applied in cycles with no lookup to the bank, or taken into a lookup of their own entry. Seen at the ports only as back-pressure.
 threshold macro (ingress)        A threshold write uses the slot of its own descriptor, so it never meets a lookup.
 threshold macro (egress)         A threshold write takes one reservation slot of the view, so it never meets a reservation.
 bank macro, read and write       A read and a write of one address in one cycle return the old word. The view takes the newest value from its own pipeline instead, so this is not seen at the ports.
-one crossbar destination         One request a cycle, chosen round robin among the sources that offer one. Requests of one source to one destination keep their order. The order between sources is free.
-one source FIFO                  Requests leave in the order sent, whatever their destinations, so a request waiting for a busy destination holds those behind it.
-answer lanes                     None: each source has one lane from each destination and takes up to eight answers a cycle.
+one crossbar destination         One message a cycle, and one per source. In a first round each destination with a credit grants one source holding a message for it, round robin from the source after the one it last matched, and each source accepts one of its grants, round robin from the destination after the one it last accepted. In a second round in the same cycle, destinations left unmatched grant again among the sources that got no grant in the first round. Only first-round matches move the round-robin pointers, so every waiting source is served in turn. Messages of one source to one destination keep their order. The order between sources is free.
+one source buffer                Six messages in age order. Any of them may leave, the oldest first for each destination, so a message waiting for a busy destination does not hold those to other destinations.
+answer lanes                     No contention, because each source has one lane from each destination and takes up to eight answers a cycle.
 credit plane destination         As the request plane.
 one tracker entry                Taken by one transfer, written by one answer, freed at retirement. An answer never waits.
 the verdict port                 One verdict a cycle, in descriptor order.
-a credit queue                   Sources are held while fewer than two slots are free. Credits to one entry merge into one slot.
+a credit queue                   Each bank has one queue per credit source (ingress: rollbacks and remote credits, egress: releases), so a queue takes at most one credit a cycle. While any queue of a view is full, the view takes no lookup and no credit, and every bank drains. Credits to one entry and class in one queue merge into one slot.
 one shared total                 A charge and a credit in one cycle both count.
 the release unit                 A release is held until the egress view and the credit plane can both take it in one cycle. Releases keep their order.
 pool size registers              Written in the slot of their own descriptor, so an ingress lookup never meets the write. An egress lookup in the write cycle uses the old value.
@@ -431,7 +448,7 @@ It passes four register stages on its way to every register with a reset: two at
 Every such register therefore enters and leaves reset in the same cycle.
 The test clock controller delays ``rst_n`` by four stages of its own on the free-running ``clk`` and leaves reset in that cycle too.
 
-A reset clears the descriptor, verdict and release links, the tracker, the credit queues, the crossbar FIFOs and queues, the credit counters (back to 6), the pool totals and sums, the pool sizes, the staging register and the error flags.
+A reset clears the descriptor, verdict and release links, the tracker, the credit queues, the crossbar buffers and queues, the credit counters (back to 6), the pool totals and sums, the pool sizes, the staging register and the error flags.
 The threshold and counter memories are cleared by the sweep that follows.
 The through bus is not reset.
 
@@ -478,6 +495,7 @@ capture    1            0          every group takes two pulses of ``clk``, then
 ``clk`` runs at its functional period in every mode, and the test clock controller makes the group clocks from it.
 The controller samples ``scan_en`` in every cycle.
 The scan enable of every scan flop and every functional clock gate is a register of the controller, which changes only while every group is stopped.
+While ``test_mode`` is 0 that scan enable is 0, from power-up on and before the first reset.
 With ``c`` the first cycle in which a new value of ``scan_en`` is at the pin:
 
 =================================  ============================================================================

@@ -51,7 +51,7 @@ cycle  where                 what happens
 3      ingress view          decide and charge (three-input add)
 4      view and tracker      class returned, counter written, reservation sent
 5      source pin            ``req_out_valid``
-6      top                   source FIFO, arbiter grant
+6      top                   source buffer, grant and accept
 7      destination pin       ``req_in_valid``
 8      egress view           lookup taken from the input queue
 9, 10  egress view           read, bypass, decide and charge
@@ -81,9 +81,12 @@ top         15,000      0          crossbar planes, pool sum, through bus, contr
 all         215,000     80         eight partitions and the top
 ==========  ==========  =========  =====================================================
 
-The credit queues are the largest storage of a partition, at about 100 cells for each slot of 16 in each of the eight queues.
-The first synthesis of the partition gave 42,417 instances and 8,310 flops, and a first placement at 54% needed an outline of 116 by 130 um.
-The queue depth is therefore taken from the throughput runs at 8 and 16 slots, and the outline below is redone from the synthesis that follows.
+The credit queues are the largest storage of a partition, at about 100 cells a slot.
+With 16 slots per bank the two views alone came to 36,700 cells in synthesis, and with 8 slots to 25,200.
+The first synthesis of the whole partition, at 16 slots, gave 42,417 instances and 8,310 flops, and a first placement at 54% needed an outline of 116 by 130 um.
+We therefore take 8 slots (see `Credit queues`_) and set ``TRACKER_DEPTH`` at its floor. With 8 slots the partition came to 30,249 cells and 6,778 registers, still 21% above the estimate, and each tracker entry costs about 100 cells.
+The top came to 23,267 cells and 4,731 registers with the partitions as black boxes, 55% above its estimate, of which the crossbar's age-ordered source buffers and its second matching round add about 6,000 cells.
+The outline below is redone from each synthesis.
 
 Macros of one partition, from the kit's LEF:
 
@@ -114,6 +117,10 @@ channels                between partitions, and the west and east columns      1
 ======================  =====================================================  ===========
 
 The die is 109,440 um2. The margin of 4 um at the west and east and 8 um at the north and south holds the core ring.
+
+When the partition area changes, its shape follows from the 4:3 die.
+With a partition of width ``Wp`` and height ``Hp``, the die is ``4 Wp + 68`` um wide and ``2 Hp + 28`` um high, so 4:3 needs ``Hp = 1.5 Wp + 11.5``.
+A partition whose cells and macros need an outline of ``A`` um2 at 54% is then ``Wp = (sqrt(132 + 6 A) - 11.5) / 3`` wide, which gives 78 by 129 um for the first cut and 96 by 156 um for 15,000 um2.
 
 Pins against tracks
 ~~~~~~~~~~~~~~~~~~~
@@ -157,7 +164,7 @@ cycle     step of the tracker loop
 The loop is 17 cycles without contention, so 17 entries sustain one descriptor a cycle and ``TRACKER_DEPTH`` = 20 leaves three for crossbar contention.
 Each register added to the loop costs one entry.
 The depth at 16 would give 16/17 = 941 milli at best.
-The floor is the smallest depth at which the throughput run holds 1000 milli with contention, and between the floor and 32 the depth is set at the first complete synthesis to come nearest the size estimate.
+The floor is the smallest depth at which the ``workload`` and ``contention`` runs hold 1000 milli. The depth would be set between the floor and 32 to come nearest the size estimate, and because the partition is above its estimate at every depth, it is set at the floor.
 
 Crossbar queues
 ~~~~~~~~~~~~~~~
@@ -167,16 +174,21 @@ A source can therefore send one message a cycle to one destination, and the two 
 Answers are never held, because the tracker entry that takes an answer always exists.
 Credits drain regardless of the other planes, and requests depend only on answers, so no cycle of waits can form.
 
-The planes have one FIFO per source, so a request waiting for a busy destination holds the requests behind it.
-Per-destination queues at each source would cost about 18,000 flops at the top, and we keep one FIFO and measure the blocking in its own bench run.
+A source keeps its six messages in age order, and any of them may leave, the oldest first for each destination.
+Each cycle two rounds of grants and accepts match sources to destinations. In the first, every destination with a credit grants one of the sources that hold a message for it, and every source accepts one of its grants, both round robin from the last first-round match. In the second, destinations still unmatched grant again among the sources that got no grant in the first round. Only the first round moves the pointers, which keeps its fairness.
+A message waiting for a busy destination therefore does not hold messages to other destinations.
+With a single FIFO per source that blocking held the workload to 453 milli in a first run of the bench. The age-ordered buffer costs about 4,300 cells at the top and the second round about 1,600, where queues per destination would have cost about 18,000 flops.
+With one round, three sources meeting one destination in lock step ran at 750 milli, and two rounds carry them at 1000. Two rounds are not a maximum matching, and from a few start states in a hundred that pattern settles at 900 milli in the crossbar's own bench. A third round does not fit the cycle: the two rounds already leave the longest top path, from a source buffer through both rounds into the destination's data register, 143 ps of slack at SS in synthesis.
 
 Credit queues
 ~~~~~~~~~~~~~
 
-Each bank of each view has a credit queue of 16 entries.
-A queue takes a credit only while at least two slots are free, because the ingress view can receive a rollback and a remote credit in one cycle.
-When fewer than two slots are free, the view lowers its ready for one cycle, which holds the lookup and every credit source and lets the queue drain.
-Credits to one entry merge into one slot, so a queue never holds more slots than the bank has words in flight.
+Each bank has one credit queue per credit source, so that no queue can receive two credits in one cycle.
+The ingress view has a rollback queue and a remote-credit queue of half the slots in each bank, and the egress view one queue of all the slots.
+The view's ready, shared by its lookups and every credit source, is low in any cycle that starts with a full queue.
+Every bank then has its read port free and drains one slot, the full queue first, so ready is never low for more than two cycles in a row.
+Credits to one entry and class merge into one slot, and a slot drains in round-robin order, so no credit waits longer than the queue's depth in drains.
+We take 8 slots per bank (``CREDIT_QUEUE_DEPTH``), which a cycle model of the first review held at 998 to 999.7 milli under uniform traffic. The ``workload`` and ``classes`` runs check it, and 16 slots remain the fallback.
 
 Pool overrun
 ~~~~~~~~~~~~
@@ -185,15 +197,16 @@ Pool overrun
 cycle  path of one shared charge into the dynamic limits
 =====  ===================================================
 a      lookup taken by the view
-a+3    charge decided and written
-a+4    shared total register
-a+5    ``occ_out`` pin register
-a+8    ``occ_in``, three top stages after ``occ_out``
-a+9    ``occ_in`` pin register, used by the lookup taken now
+a+3    charge decided and written, shared total terms registered
+a+4    shared total sum of the terms (split adder)
+a+5    shared total register
+a+6    ``occ_out`` pin register
+a+9    ``occ_in``, three top stages after ``occ_out``
+a+10   ``occ_in`` pin register, used by the lookup taken now
 =====  ===================================================
 
-A lookup taken in cycle ``a + 9`` is the first to see a charge of cycle ``a``, in every pipeline.
-Charges of 9 cycles can therefore pass a limit that the sum would have closed, and the shared use of a view can exceed its pool size by at most 8 x 9 x 1023 = 73,656 units.
+A lookup taken in cycle ``a + 10`` is the first to see a charge of cycle ``a``, in every pipeline.
+Charges of 10 cycles can therefore pass a limit that the sum would have closed, and the shared use of a view can exceed its pool size by at most 8 x 10 x 1023 = 81,840 units.
 Each register added on this path adds 8 x 1023 = 8,184 units.
 The pool size must be written at least that far below the buffer that it guards.
 
@@ -210,14 +223,14 @@ Traffic of one class over many ports thus spreads over all four banks.
 ==========  ======================================================================================
 cycle       engine stage
 ==========  ======================================================================================
-a           Lookup taken. Bank read issued. A queued credit for the same entry is taken out of its queue. A bank with no lookup drains one credit instead.
+a           Lookup taken. Bank read issued. Every queued credit for the same entry, in every queue of the bank, is taken out and goes with the lookup. A bank with no lookup drains one credit instead.
 a+1         Read word arrives. If the update now being written (stage a+3) or the one written last cycle (a+4) is to this word, its value replaces the read word.
-a+2         Decide. The bypass takes the result of the update one stage ahead if it is to the same word. Counter plus charge minus credit (three-input add), compare with the limits, choose the class.
+a+2         Decide. The bypass takes the result of the update one stage ahead if it is to the same word. Counter minus credit plus charge (three-input add), compare with the limits, choose the class. A credit larger than the counter leaves the charge alone, because the credit saturates at zero before the charge is added.
 a+3         Class out. Word written to its bank.
 a+4         Written word held for the bypass, because the bank returns the old word for a read in its write cycle.
 ==========  ======================================================================================
 
-The loop from the update register through the bypass select and the add back to the register is one cycle (about 700 ps of the 1,170 ps left by the setup uncertainty).
+The loop from the update register through the bypass select and the add back to the register is one cycle. Synthesis of the view alone at SS left it 440 ps of slack, before wires.
 The bypass selects are one-hot and registered in the read stage, so only an AND-OR lies in the loop.
 A drained credit takes the same stages, subtracting only.
 The threshold word is read in the same cycle as the counter word, and the dynamic limit is ready in cycle ``a + 2``:
@@ -254,11 +267,11 @@ Crossbar credit loops
 Request and credit planes have the same two loops.
 
 =====  ============================================  =============================================
-cycle  source FIFO loop                              destination input queue loop
+cycle  source buffer loop                            destination input queue loop
 =====  ============================================  =============================================
-0      partition spends a credit, message sent       arbiter grants, spends a destination credit
+0      partition spends a credit, message sent       destination grant accepted, credit spent
 1      message at the crossbar input                 message at the destination pin
-2      FIFO head granted and popped                  pin register, popped into the view
+2      matched and taken from the source buffer      pin register, popped into the view
 3      credit return at the partition pin            credit return at the crossbar
 4      credit counted, spent again                   credit counted, granted again
 =====  ============================================  =============================================
@@ -274,12 +287,13 @@ cycle  pool sum in the spine
 =====  ==================================================
 0      totals on ``occ_out`` (partition pin registers)
 1      captured in the spine
-2      two partial sums of four pipelines each
+2      carry-save rows of the eight totals, low 8 bits added
 3      final sums of 23 bits on ``occ_in`` at every partition
 4      in every partition's ``occ_in`` pin register
 =====  ==================================================
 
 The sums are exact, because eight totals of 20 bits fit in 23 bits, and every partition gets them in the same cycle.
+The middle stage reduces the eight totals to a sum row and a carry row and adds only their low 8 bits, and the last stage adds the high 15 bits with that carry, so that no stage has a carry longer than 15 bits.
 
 Reset and sweep
 ~~~~~~~~~~~~~~~
@@ -371,18 +385,21 @@ capture           test_mode 1,           ``clk`` 1.25 ns                        
 * In shift the scan flops' D checks and the macros' input checks are still timed. A functional path from group ``k`` to group ``k+1`` then has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func. Each view's banks and pipeline are kept in one group, so such paths are few.
 * In capture every group takes ``clk``, so the scan enable, scan input and clock gate test paths are timed at 1.25 ns, with the scan ports at 40% of the core period.
 
-The stagger groups of a partition hold these units:
+The stagger groups of a partition hold these units, with the flop counts of a synthesis at 8 credit slots and ``TRACKER_DEPTH`` = 20:
 
-=====  =========================================================================================
-group  units
-=====  =========================================================================================
-0      descriptor intake, ingress view with its four banks and threshold macro
-1      request input queue, egress view with its four banks and threshold macro
-2      tracker, verdict port, configuration unit
-3      release unit, crossbar ports other than the request input, answer pins, pool totals, reset pin register
-=====  =========================================================================================
+=====  ==========================================================================================================================================  =====  =====
+group  units                                                                                                                                       flops  share
+=====  ==========================================================================================================================================  =====  =====
+0      descriptor intake, configuration unit, ingress view pipeline with its banks and threshold macro                                             1,709  25.3%
+1      request input queue, egress view pipeline with its banks and threshold macro, egress queue of bank 0                                        1,699  25.1%
+2      tracker state and verdict port, rollback register, the eight ingress credit queues, egress queue of bank 1                                  1,579  23.3%
+3      tracker entry payload, release unit, crossbar ports but the request input, pool totals, reset pin register, egress queues of banks 2 and 3  1,780  26.3%
+=====  ==========================================================================================================================================  =====  =====
 
-Units move between groups as a whole to keep every group within 10% of the mean flop count.
+The credit queues hold a large share of a view's flops, so each queue has a clock input of its own and is placed in whichever group evens out the counts.
+A queue never sits in the group just before its view's group, because in shift a path from group ``k`` to group ``k+1`` has only 1.25 ns and the queue-to-view paths are about 1.06 ns at SS.
+The shares stay between 23.3% and 26.3% for ``TRACKER_DEPTH`` from 16 to 20.
+Every group must hold 25% of the partition's flops within 2.5 points, so that each shift edge stays under 30% and the four chains of each group stay within 10% of the mean.
 
 Scan
 ----
@@ -474,11 +491,13 @@ Sign-off runs at 1.0 times the workload's power, so its limits are the script's 
 At 1.25 times peak the die draws about 420 mA at 0.63 V.
 The bump array at a 50 um pitch gives 35 bumps per rail over the outline, about 12 mA each.
 At this density a grid like the kit's reaches the top's share only if each bump feeds the straps over its whole pad, so the M8 and M9 straps are sized from these figures well above the stock grid, and the split is revisited before the RTL freeze if the top is still short.
+We take M8 and M9 straps of 2.0 um, the widest the layers allow, at a 10 um pitch, with VDD and VSS straps alternating every 5 um.
+With straps of 1.6 um the first estimate of the top's drop was 2.2 to 2.4%, close to its 2.5%. With 2.0 um it was 1.8 to 2.0%, and 1.4 to 1.7% on the latest placement (see `Floorplan`_).
 
 Floorplan
 ---------
 
-This is the first cut, and it is redone from the first complete synthesis.
+This is the first cut, redone from each complete synthesis by the floorplan scripts, which derive the outline from the netlist.
 
 * The die is about 380 by 288 um. Two rows of four partitions, each about 78 by 130 um, sit on either side of a 12 um spine. Channels between partitions are 12 um, and so are the columns at the west and east edges.
 * Every partition pin is on the spine edge, on M5. The north row is placed R0 and the south row MX, so both face the spine. Signals from the far edge of the die reach a partition over the other row on M7.
@@ -486,3 +505,21 @@ This is the first cut, and it is redone from the first complete synthesis.
 * The spine holds the crossbar and pool sum at its middle, so that no partition is more than about 190 um from it, and the stagger gates and answer lanes along its length.
 * The west column holds the first through-bus stage and the east column the second. The bus crosses the partitions on M6 with repeaters in the channels, and the crossbar also uses M6 and M7 over the partitions.
 * Partitions use M1 to M5 with their supply pins on M5 straps. The top routes signals up to M7 and carries power on M8 and M9 from the bumps, with the VSS array offset by half a pitch.
+
+The latest placement, of both levels with 8 credit slots per bank and ``TRACKER_DEPTH`` = 20, gave these figures.
+They are estimates on placement parasitics and ideal clocks.
+
+===========================================  ==================================  ==================================
+figure                                       partition                           top
+===========================================  ==================================  ==================================
+outline                                      86.4 by 140.4 um                    403.9 by 308.9 um (0.765)
+utilization                                  54.0% at floorplan, 59.5% placed    partitions as macros
+logic cells                                  31,565                              40,378 (top only)
+worst setup slack at SS, all modes           +13.3 ps                            +72.6 ps
+scan chains                                  16 of 394 to 448 flops (7.0%)       8 of 561 to 619 flops (5.9%)
+largest share of scan flops on one edge      26.4%                               within its groups
+IR estimate at 1.25 x peak                   0.33% VDD, 0.35% VSS                1.41% VDD, 1.66% VSS
+===========================================  ==================================  ==================================
+
+The top's IR estimate treats each partition's supply pins as lumped nodes, so it is checked again on the routed partitions.
+The partition's tightest path runs from the egress threshold macro's read data into the limit computation of the decide stage.
