@@ -9,7 +9,7 @@ include flow/flow.mk
 include protocol/model.mk
 include tools/checks.mk
 
-.PHONY: all check bench mutants early syn place signoff handoff clean
+.PHONY: all check bench mutants hol-bench early syn place signoff handoff clean
 
 all: place
 
@@ -44,3 +44,14 @@ signoff:
 
 clean:
 	rm -rf build/syn build/pnr build/signoff build/protocol
+
+# HEAD-OF-LINE BENCH
+# Two sources share two destinations in different orders; each must hold one request a cycle.
+HOL_DIR = build/hol
+hol-bench:
+	mkdir -p $(HOL_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module adm_hol_tb -Mdir $(HOL_DIR)/obj \
+	  tb/adm_hol_tb.sv rtl/*.sv models/*.sv > $(HOL_DIR)/build.log 2>&1 || { tail -20 $(HOL_DIR)/build.log; exit 1; }
+	$(HOL_DIR)/obj/Vadm_hol_tb +period_ns=1.25 > $(HOL_DIR)/run.log 2>&1
+	grep -E "FIGURE|BENCH" $(HOL_DIR)/run.log
+	grep -qx "BENCH PASS" $(HOL_DIR)/run.log && ! grep -q "BENCH FAIL" $(HOL_DIR)/run.log
