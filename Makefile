@@ -9,7 +9,7 @@ include flow/flow.mk
 include protocol/model.mk
 include tools/checks.mk
 
-.PHONY: all check bench mutants hol-bench early syn place signoff handoff clean
+.PHONY: all check bench mutants hol-bench unit unit-tcc unit-plane early syn place signoff handoff clean
 
 all: place
 
@@ -55,3 +55,25 @@ hol-bench:
 	$(HOL_DIR)/obj/Vadm_hol_tb +period_ns=1.25 > $(HOL_DIR)/run.log 2>&1
 	grep -E "FIGURE|BENCH" $(HOL_DIR)/run.log
 	grep -qx "BENCH PASS" $(HOL_DIR)/run.log && ! grep -q "BENCH FAIL" $(HOL_DIR)/run.log
+
+# UNIT BENCHES
+# The test clock controller in all three modes (groups clocked per edge, stop windows, capture pulses) and one
+# crossbar plane (loops, fairness, head-of-line and three-to-one patterns).
+UNIT_DIR = build/unit
+unit: unit-tcc unit-plane
+
+unit-tcc:
+	mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_tcc -Mdir $(UNIT_DIR)/tcc \
+	  tb/unit/tb_tcc.sv rtl/adm_test_clock.sv rtl/adm_clock_gate.sv models/ICGx1_ASAP7_75t_R.sv > $(UNIT_DIR)/tcc.log 2>&1
+	$(UNIT_DIR)/tcc/Vtb_tcc > $(UNIT_DIR)/tcc_run.log 2>&1
+	grep -E "BENCH" $(UNIT_DIR)/tcc_run.log
+	grep -qx "BENCH PASS" $(UNIT_DIR)/tcc_run.log
+
+unit-plane:
+	mkdir -p $(UNIT_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_plane -Mdir $(UNIT_DIR)/plane \
+	  tb/unit/tb_plane.sv rtl/adm_xbar_plane.sv rtl/adm_xbar_buffer.sv > $(UNIT_DIR)/plane.log 2>&1
+	$(UNIT_DIR)/plane/Vtb_plane > $(UNIT_DIR)/plane_run.log 2>&1
+	grep -E "BENCH|milli" $(UNIT_DIR)/plane_run.log | tail -12
+	grep -qx "BENCH PASS" $(UNIT_DIR)/plane_run.log
