@@ -23,8 +23,8 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
    * - R2
      - The bank was chosen by the priority group alone. Group-0 traffic over 16 ports put every lookup and credit in one bank, credits never drained, and a cycle model gave 0.54 to 0.68 admissions a cycle.
      - high
-     - Bank is ``port[1:0] XOR group[1:0]`` (queue on egress). Credit queues of 8 slots per bank, confirmed by the throughput runs.
-     - bench run ``classes``
+     - Bank is ``port[1:0] XOR group[1:0]`` (queue on egress). Credit queues of 16 slots per bank on ingress and 8 on egress, from the throughput runs.
+     - bench runs ``classes`` and ``workload``, the latter at 8 and 16 ingress slots
    * - R3
      - Under a steady permutation every egress view is busy in every cycle, so an egress threshold write waiting for a free port cycle never gets one. Its in-order verdict blocks the tracker and ``desc_ready`` stays low.
      - high
@@ -38,8 +38,8 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
    * - R5
      - The loop from the transfer that takes a tracker entry to the one that reuses it was 19 cycles with registered counts. Depth 16 gave 16/19 = 842 milli.
      - high
-     - Entry counted at the transfer and freed in its retirement cycle, loop 17 cycles. Depth floor taken from the throughput run with contention, then set between the floor and 32 nearest the size estimate.
-     - bench runs ``workload`` and ``contention`` (three sources meeting one destination), throughput at the floor depth
+     - Entry counted at the transfer and freed in its retirement cycle, loop 17 cycles. ``TRACKER_DEPTH`` stays 20, three entries over the loop for contention.
+     - bench runs ``workload``, ``classes`` and ``contention``, and the head-of-line bench, on copies of the RTL at depths 16 to 20
    * - R6
      - Stagger gates with ``scan_en`` on their test pin pass ``clk`` to every group in shift, so every scan flop shifts on every core edge.
      - high
@@ -88,13 +88,13 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
    * - S1
      - Every source has one FIFO per plane. A request waiting for a busy destination holds the requests behind it to idle destinations, which lowers throughput under a hot spot.
      - medium
-     - First left open, because queues per destination at every source would cost about 18,000 flops at the top. A first bench run then gave 453 milli on the workload, so each source now keeps its six messages in age order, any of which may leave, and two grant-and-accept rounds per cycle match sources to destinations.
-     - bench runs ``workload`` and ``contention``
+     - First left open, because queues per destination at every source would cost about 18,000 flops at the top. A first bench run then gave 453 milli on the workload, so each source now keeps its six messages in age order, any of which may leave, the oldest first for each destination. Fixed.
+     - head-of-line bench, head-of-line cases of the unit bench of a crossbar plane
    * - S2
      - The scan enable could change while some group was still clocked, and the number of capture pulses was not fixed, so a capture could see a half-shifted state.
      - high
      - On every change of ``scan_en`` all groups stop for 8 cycles, shift starts with group 0, a shift frame always ends with group 3, and capture gives exactly two pulses to every group. The flops' scan enable changes only inside the stop.
-     - scan shift simulation through every chain, four-state simulation
+     - unit bench of the test clock controller, scan shift simulation through every chain, four-state simulation
    * - S3
      - A credit queue with one free slot could receive a rollback and a remote credit in the same cycle and overflow.
      - high
@@ -115,3 +115,31 @@ Every fix is in *Creedite-ADM plan* or *Creedite-ADM interface*, and the last co
      - high
      - The answer carries the egress class, the verdict reports both classes, and the release carries both and credits exactly those.
      - bench run ``workload`` with the final counter check, Murphi model of the reservation protocol
+
+Crossbar change after the reviews
+---------------------------------
+
+After both reviews the crossbar's source FIFOs were replaced by age-ordered buffers, matched to the destinations by two grant-and-accept rounds a cycle (*Creedite-ADM plan*, Crossbar queues).
+This changes the architecture, and the change has not been reviewed by anyone outside the work on it.
+The table below is our own analysis of the change, in the form of the review table: the case that fails, the fix, and the test.
+It is not a review, and the change still needs one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - X1
+     - Age-ordered buffers with one grant-and-accept round. Sources 0, 1, 2 and 7 load destinations 3 to 6 exactly full, with three sources meeting one destination in every third cycle. The round-robin pointers lock into a pattern of 750 milli, although a schedule at 1000 exists that keeps each source's order per destination.
+     - high
+     - A second round in the same cycle, in which destinations left unmatched grant among the sources that got no grant in the first round. Only first-round matches move the pointers, so the first round's fairness is kept.
+     - bench run ``contention`` (steady three-to-one), unit bench of a crossbar plane (the same pattern, printed without a pass mark)
+   * - X2
+     - Two rounds are not a maximum matching. In a rotating permutation, three sources meet one destination in one cycle of every six, and that destination gets nothing in the next two. Every destination receives one message a cycle over the burst, and a maximum matching carries the pattern at 1000 with at most five messages waiting per source, but the crossbar holds the descriptor rate well below that (*Creedite-ADM verification plan*, Status).
+     - high
+     - None yet. A third round does not fit the cycle, because the two rounds already make the longest path of the top in synthesis. The miss is open.
+     - bench run ``contention`` (burst phase), which fails

@@ -1,7 +1,7 @@
 Creedite-ADM integration notes
 ==============================
 
-Creedite-ADM (``adm_top``) is handed to chip integration as one hard block with eight copies of the hardened partition ``adm_pipe`` inside it. The block is about 4:3, and its latest placement measured 404 by 309 um. The outline follows the netlist until the RTL is frozen.
+Creedite-ADM (``adm_top``) is handed to chip integration as one hard block with eight copies of the hardened partition ``adm_pipe`` inside it. The block is about 4:3, and the placement of RTL commit ``5bfaf59`` measured 426 by 326 um. The outline follows the netlist until the RTL is frozen.
 These notes give what the chip around it must provide and what it gets back.
 Formats and rules at the ports are in *Creedite-ADM interface*, and sizes and budgets are derived in *Creedite-ADM plan*.
 
@@ -114,6 +114,7 @@ The macros have typical timing views only, so every figure through them is an es
 What is open
 ------------
 
-* The first synthesis of the partition came to 42,417 instances against the planned 25,000, mostly in the credit queues. The outline and the die size are redone once the queue depth is set.
+* The block is larger than planned. The partition and the top are 44% and 55% above their instance estimates in synthesis, mostly in the credit queues and the crossbar's source buffers, and the outline grows with them.
 * Timing through the macros rests on their typical views.
-* The ``workload`` and ``classes`` runs reach 830 and 840 milli against the 1000 required, on release patterns that are not admissible for the credit plane. Those runs are being changed, and the figure is open until they pass.
+* The crossbar carries every permutation and the steady three-to-one pattern at full rate, but one admissible burst pattern, three sources meeting one destination in one cycle of every six, runs below it. The crossbar's matching was changed after the design reviews and has not had an outside review.
+* The partition has been routed once, and the top has not yet been taken beyond placement. Neither level has been through sign-off.

@@ -342,9 +342,11 @@ Throughput
 Every pipeline sustains one descriptor, one release and one rollback a cycle when the traffic is admissible for the crossbar:
 
 * In every cycle the reservations of the eight pipelines go to eight different destination pipelines, and the ingress credits of the eight releases go to eight different source pipelines, as in a permutation that may change from cycle to cycle.
-* Bursts in which several sources meet one destination are carried at full rate as long as every destination receives at most one message a cycle over the burst, because the tracker covers the extra delay.
 * ``verdict_ready`` is high, and ready is not held low by full credit queues.
 
+Three sources that meet one destination in every third cycle, while the other destinations are loaded exactly full, are also carried at full rate.
+Other bursts in which several sources meet one destination may be carried below full rate even when every destination receives at most one message a cycle over the burst, because the crossbar's matching of two rounds is not a maximum matching.
+One such pattern, in which three sources meet one destination in one cycle of every six within a rotating permutation, runs well below full rate (see *Creedite-ADM plan*, Crossbar queues).
 Traffic that offers one destination more than one message a cycle over time can't be carried at full rate by any crossbar, and the rate then follows the destination.
 
 Pool totals
@@ -494,7 +496,7 @@ capture    1            0          every group takes two pulses of ``clk``, then
 
 ``clk`` runs at its functional period in every mode, and the test clock controller makes the group clocks from it.
 The controller samples ``scan_en`` in every cycle.
-The scan enable of every scan flop and every functional clock gate is a register of the controller, which changes only while every group is stopped.
+The scan enable of every scan flop and every functional clock gate is a register of the controller ANDed with ``test_mode``. The register changes only while every group is stopped.
 While ``test_mode`` is 0 that scan enable is 0, from power-up on and before the first reset.
 With ``c`` the first cycle in which a new value of ``scan_en`` is at the pin:
 

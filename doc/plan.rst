@@ -73,19 +73,19 @@ Sizes and margins
 Instances and macros
 ~~~~~~~~~~~~~~~~~~~~
 
-==========  ==========  =========  =====================================================
-level       instances   macros     basis
-==========  ==========  =========  =====================================================
-partition   25,000      10         estimate, redone from the first complete synthesis
-top         15,000      0          crossbar planes, pool sum, through bus, controller
-all         215,000     80         eight partitions and the top
-==========  ==========  =========  =====================================================
+==========  =========  ==================  ======  ==================================================
+level       estimate   cells at synthesis  macros  contents
+==========  =========  ==================  ======  ==================================================
+partition   25,000     35,879              10      views, credit queues, tracker, crossbar ports
+top         15,000     23,267              0       crossbar planes, pool sum, through bus, controller
+all         215,000    310,299             80      eight partitions and the top
+==========  =========  ==================  ======  ==================================================
 
 The credit queues are the largest storage of a partition, at about 100 cells a slot.
-With 16 slots per bank the two views alone came to 36,700 cells in synthesis, and with 8 slots to 25,200.
-The first synthesis of the whole partition, at 16 slots, gave 42,417 instances and 8,310 flops, and a first placement at 54% needed an outline of 116 by 130 um.
-We therefore take 8 slots (see `Credit queues`_) and set ``TRACKER_DEPTH`` at its floor. With 8 slots the partition came to 30,249 cells and 6,778 registers, still 21% above the estimate, and each tracker entry costs about 100 cells.
-The top came to 23,267 cells and 4,731 registers with the partitions as black boxes, 55% above its estimate, of which the crossbar's age-ordered source buffers and its second matching round add about 6,000 cells.
+The ingress view has 16 slots per bank and the egress view 8 (see `Credit queues`_).
+At these depths and ``TRACKER_DEPTH`` = 20 the partition has 7,810 flops, and its synthesis is 44% above the estimate.
+It was 30,249 cells with 8 ingress slots, and each tracker entry costs about 100 cells, so no depth in range brings the partition near 25,000.
+The top has 4,731 flops, and with the partitions as black boxes its synthesis is 55% above the estimate, most of the excess being the crossbar's age-ordered source buffers and its second matching round (see `Crossbar queues`_).
 The outline below is redone from each synthesis.
 
 Macros of one partition, from the kit's LEF:
@@ -104,23 +104,25 @@ Outline
 ~~~~~~~
 
 At 0.13 um2 a cell, a partition holds 3,250 um2 of cells and 2,057 um2 of macros.
-At 54% utilization that needs 9,828 um2, and we take 78 by 130 um (10,140 um2), which leaves room for the macro halos.
+At 54% utilization that needs 9,828 um2, and the first cut took 78 by 130 um (10,140 um2), which leaves room for the macro halos.
 The egress counter column is 4 x 28.0 = 112 um high, and the ingress counters with the egress threshold macro are 4 x 16.8 + 42.0 = 109.2 um, both within the 130 um height.
 
 ======================  =====================================================  ===========
 dimension               derivation                                             um
 ======================  =====================================================  ===========
-die width               4 partitions x 78 + 3 channels x 12 + 2 edges x 12     372 of 380
-die height              2 rows x 130 + spine 12                                272 of 288
-aspect                  380 / 288                                              1.32
+die width               4 partitions x 78 + 5 channels x 12                    372
+die height              2 rows x 130 + spine 12 + 2 edge bands x 8             288
+aspect                  288 / 372                                              0.77
 channels                between partitions, and the west and east columns      12
 ======================  =====================================================  ===========
 
-The die is 109,440 um2. The margin of 4 um at the west and east and 8 um at the north and south holds the core ring.
+The top's power grid has no core ring, so the die has no margin outside the channels and the 8 um bands at the north and south edges.
 
 When the partition area changes, its shape follows from the 4:3 die.
-With a partition of width ``Wp`` and height ``Hp``, the die is ``4 Wp + 68`` um wide and ``2 Hp + 28`` um high, so 4:3 needs ``Hp = 1.5 Wp + 11.5``.
-A partition whose cells and macros need an outline of ``A`` um2 at 54% is then ``Wp = (sqrt(132 + 6 A) - 11.5) / 3`` wide, which gives 78 by 129 um for the first cut and 96 by 156 um for 15,000 um2.
+With a partition of width ``Wp`` and height ``Hp``, the die is ``4 Wp + 60`` um wide and ``2 Hp + 28`` um high, so 4:3 needs ``Hp = 1.5 Wp + 8.5``.
+A partition whose cells and macros need an outline of ``A`` um2 at 54% is then ``Wp = (sqrt(72.25 + 6 A) - 8.5) / 3`` wide, which gives 78 by 126 um for the first cut and 97 by 154 um for 15,000 um2.
+The height is never less than the taller macro column over a 16 um band for the port registers, which sets the first cut at about 130 um.
+Widths are snapped up to 0.432 um and heights to 2.16 um, and the channels are rounded down to 11.664 um, so the die comes out a little wider than 4:3.
 
 Pins against tracks
 ~~~~~~~~~~~~~~~~~~~
@@ -143,9 +145,9 @@ total                           440
 ==============================  =====
 
 M5 runs vertically at a 48 nm pitch, so the 78 um spine edge has 1,625 tracks.
-With one free track beside each pin the pins take 880 of them (54%).
+With one free track beside each pin the pins take 880 of them (54%), and 46% of the 1,917 tracks of the current 92 um edge.
 At the top the north edge carries the descriptor and verdict links (672 pins) and the south edge the release link (400 pins), with the chain ends split between them.
-The 380 um edges have 5,937 M7 tracks each, and the west and east edges carry the 512 bits of the through bus on 4,500 M6 tracks each.
+The 372 um edges of the first cut have 5,812 M7 tracks each, and the west and east edges carry the 512 bits of the through bus on 4,500 M6 tracks each.
 
 Tracker depth
 ~~~~~~~~~~~~~
@@ -161,10 +163,24 @@ cycle     step of the tracker loop
 17        ``desc_ready`` high, a new transfer takes the entry
 ========  ===================================================
 
-The loop is 17 cycles without contention, so 17 entries sustain one descriptor a cycle and ``TRACKER_DEPTH`` = 20 leaves three for crossbar contention.
+The loop is 17 cycles without contention, so 17 entries sustain one descriptor a cycle and 16 give 16/17 = 941 milli at best.
 Each register added to the loop costs one entry.
-The depth at 16 would give 16/17 = 941 milli at best.
-The floor is the smallest depth at which the ``workload`` and ``contention`` runs hold 1000 milli. The depth would be set between the floor and 32 to come nearest the size estimate, and because the partition is above its estimate at every depth, it is set at the floor.
+Copies of the RTL with other depths were run through the top-level testbench and the head-of-line bench, with these rates in milli.
+The testbench was an earlier version, in which a cell's destination was chosen when it was queued rather than when it was offered.
+
+=====  ============  ========================  ===========================  ==================
+depth  ``workload``  ``classes``, both phases  ``contention``, permutation  head-of-line bench
+=====  ============  ========================  ===========================  ==================
+20     1000          1000                      1000                         1000
+19     1000          1000                      1000                         1000
+18     1000          1000                      1000                         946
+17     1000          1000                      1000                         900
+16     940           940                       940                          853
+=====  ============  ========================  ===========================  ==================
+
+We keep ``TRACKER_DEPTH`` = 20.
+Traffic without contention needs 17, the head-of-line bench needs 19, and 20 leaves three entries over the loop for answers that contention delays.
+The burst pattern of the ``contention`` run stays below 1000 at every depth up to 32, so it is set by the crossbar and not by the tracker (see `Crossbar queues`_).
 
 Crossbar queues
 ~~~~~~~~~~~~~~~
@@ -175,10 +191,22 @@ Answers are never held, because the tracker entry that takes an answer always ex
 Credits drain regardless of the other planes, and requests depend only on answers, so no cycle of waits can form.
 
 A source keeps its six messages in age order, and any of them may leave, the oldest first for each destination.
-Each cycle two rounds of grants and accepts match sources to destinations. In the first, every destination with a credit grants one of the sources that hold a message for it, and every source accepts one of its grants, both round robin from the last first-round match. In the second, destinations still unmatched grant again among the sources that got no grant in the first round. Only the first round moves the pointers, which keeps its fairness.
 A message waiting for a busy destination therefore does not hold messages to other destinations.
-With a single FIFO per source that blocking held the workload to 453 milli in a first run of the bench. The age-ordered buffer costs about 4,300 cells at the top and the second round about 1,600, where queues per destination would have cost about 18,000 flops.
-With one round, three sources meeting one destination in lock step ran at 750 milli, and two rounds carry them at 1000. Two rounds are not a maximum matching, and from a few start states in a hundred that pattern settles at 900 milli in the crossbar's own bench. A third round does not fit the cycle: the two rounds already leave the longest top path, from a source buffer through both rounds into the destination's data register, 143 ps of slack at SS in synthesis.
+With a single FIFO per source that blocking held the ``workload`` run to 453 milli in a first run of the testbench, and the head-of-line bench fails with such a buffer.
+The age-ordered buffer costs about 4,300 cells at the top, where queues per destination at every source would have cost about 18,000 flops.
+
+Each cycle two rounds of grants and accepts match sources to destinations.
+
+#. Every destination with a credit grants one of the sources that hold a message for it, round robin from the source after the one it last matched in this round. Every source that got grants accepts one, round robin from the destination after the one it last accepted in this round.
+#. Destinations left unmatched grant again, from the same pointers, but only among the sources that got no grant at all in the first round, and those sources accept in the same way.
+#. Every match of both rounds sends the matched source's oldest message for that destination at the end of the cycle. Only first-round matches move the pointers, which keeps the first round's fairness, so no waiting source is passed over for ever.
+
+With one round, three sources meeting one destination in lock step, with four destinations loaded exactly full, locked into a pattern of 750 milli, although a schedule at 1000 exists. The second round carries that pattern at 1000, at a cost of about 1,600 cells.
+Two rounds are still not a maximum matching.
+In a trial bench of one plane, about one start state in 150 let the lock-step pattern settle at 900 milli.
+The burst pattern of the ``contention`` run, in which three sources meet one destination in one cycle of every six within a rotating permutation, runs well below full rate (see *Creedite-ADM verification plan*, Status), and this miss is open.
+A third round does not fit the cycle. In synthesis the two rounds already make the longest path of the top, from a source buffer through both rounds into a destination's registers, with 143 ps of slack at SS, and after the placement of RTL commit ``5bfaf59`` the worst crossbar path had 71 ps.
+This change of the crossbar was made after both design reviews, and it has not had an outside review. Our own analysis of it is given in *Creedite-ADM design review*.
 
 Credit queues
 ~~~~~~~~~~~~~
@@ -188,7 +216,10 @@ The ingress view has a rollback queue and a remote-credit queue of half the slot
 The view's ready, shared by its lookups and every credit source, is low in any cycle that starts with a full queue.
 Every bank then has its read port free and drains one slot, the full queue first, so ready is never low for more than two cycles in a row.
 Credits to one entry and class merge into one slot, and a slot drains in round-robin order, so no credit waits longer than the queue's depth in drains.
-We take 8 slots per bank (``CREDIT_QUEUE_DEPTH``), which a cycle model of the first review held at 998 to 999.7 milli under uniform traffic. The ``workload`` and ``classes`` runs check it, and 16 slots remain the fallback.
+The depth is the parameter ``CREDIT_QUEUE_DEPTH`` of each view, in slots per bank.
+The ingress view has 16, in two queues of 8, and the egress view 8.
+The first review's cycle model held uniform traffic at 998 to 999.7 milli with 8 slots, but the reject phase of the ``workload`` run, which puts a lookup, a rollback and a remote credit on every ingress view in every cycle, held only 806 milli with 8 ingress slots, and 1000 with 16.
+The egress view takes only local releases, and 16 slots there changed none of the throughput figures.
 
 Pool overrun
 ~~~~~~~~~~~~
@@ -328,6 +359,8 @@ The gates' test pins are tied low, and each enable is a register, so no gate ena
 An enable set in one cycle passes the clock edge that ends that cycle.
 
 In functional mode every enable is 1 in every cycle.
+The scan enable that goes to every scan flop and functional clock gate is the controller's scan enable register ANDed with ``test_mode``.
+The register has no defined value before the first reset, and the AND keeps every flop out of shift in functional operation from power-up on.
 
 With ``c`` the first cycle of a new ``scan_en`` at the pin, the two test modes run as follows:
 
@@ -380,25 +413,24 @@ capture           test_mode 1,           ``clk`` 1.25 ns                        
 
 * In shift the case analysis sits on the SE pins of the scan flops and not on ``scan_en``. Holding the port at 1 would also hold the functional clock gates' test pins at 1, and the timer passes no edge through such a gate, which would leave the registers behind them unclocked.
 * The flow's constraints leave ``test_mode`` and ``scan_en`` free and define every clock at once, so that repair sees the paths of all three modes. The core and shift clocks share the group clock ports as physically exclusive groups. At the top each gate output carries a copy of ``clk`` beside its shift clock, because a clock defined on a pin hides the clocks that reach it from upstream.
-* At the top the scan flops take their scan enable from the controller's register, so the 0 on the ``scan_en`` port does not reach them in func, and the case analysis is put on their SE pins too.
+* At the top the scan flops take their scan enable from the controller and not from the ``scan_en`` port, so in func and shift the case analysis is put on their SE pins as well.
 * No timing exception is used apart from the flow's clock groups.
 * In shift the scan flops' D checks and the macros' input checks are still timed. A functional path from group ``k`` to group ``k+1`` then has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func. Each view's banks and pipeline are kept in one group, so such paths are few.
 * In capture every group takes ``clk``, so the scan enable, scan input and clock gate test paths are timed at 1.25 ns, with the scan ports at 40% of the core period.
 
-The stagger groups of a partition hold these units, with the flop counts of a synthesis at 8 credit slots and ``TRACKER_DEPTH`` = 20:
+The stagger groups of a partition hold these units, with the scan flops of each as stitched in the placement of RTL commit ``5bfaf59``:
 
 =====  ==========================================================================================================================================  =====  =====
 group  units                                                                                                                                       flops  share
 =====  ==========================================================================================================================================  =====  =====
-0      descriptor intake, configuration unit, ingress view pipeline with its banks and threshold macro                                             1,709  25.3%
-1      request input queue, egress view pipeline with its banks and threshold macro, egress queue of bank 0                                        1,699  25.1%
-2      tracker state and verdict port, rollback register, the eight ingress credit queues, egress queue of bank 1                                  1,579  23.3%
-3      tracker entry payload, release unit, crossbar ports but the request input, pool totals, reset pin register, egress queues of banks 2 and 3  1,780  26.3%
+0      descriptor intake, configuration unit, ingress view pipeline with its banks and threshold macro, rollback queue of bank 0                   1,968  25.2%
+1      request input queue, egress view pipeline with its banks and threshold macro, egress queues of banks 0 and 1                                1,951  25.0%
+2      tracker state and verdict port, rollback register, the other seven ingress credit queues                                                    2,101  26.9%
+3      tracker entry payload, release unit, crossbar ports but the request input, pool totals, reset pin register, egress queues of banks 2 and 3  1,790  22.9%
 =====  ==========================================================================================================================================  =====  =====
 
 The credit queues hold a large share of a view's flops, so each queue has a clock input of its own and is placed in whichever group evens out the counts.
 A queue never sits in the group just before its view's group, because in shift a path from group ``k`` to group ``k+1`` has only 1.25 ns and the queue-to-view paths are about 1.06 ns at SS.
-The shares stay between 23.3% and 26.3% for ``TRACKER_DEPTH`` from 16 to 20.
 Every group must hold 25% of the partition's flops within 2.5 points, so that each shift edge stays under 30% and the four chains of each group stay within 10% of the mean.
 
 Scan
@@ -492,34 +524,57 @@ At 1.25 times peak the die draws about 420 mA at 0.63 V.
 The bump array at a 50 um pitch gives 35 bumps per rail over the outline, about 12 mA each.
 At this density a grid like the kit's reaches the top's share only if each bump feeds the straps over its whole pad, so the M8 and M9 straps are sized from these figures well above the stock grid, and the split is revisited before the RTL freeze if the top is still short.
 We take M8 and M9 straps of 2.0 um, the widest the layers allow, at a 10 um pitch, with VDD and VSS straps alternating every 5 um.
-With straps of 1.6 um the first estimate of the top's drop was 2.2 to 2.4%, close to its 2.5%. With 2.0 um it was 1.8 to 2.0%, and 1.4 to 1.7% on the latest placement (see `Floorplan`_).
+With straps of 1.6 um the first estimate of the top's drop was 2.2 to 2.4%, close to its 2.5%. With 2.0 um it was 1.8 to 2.0%, and the estimate on a placement is lower still (see `Floorplan`_).
 
 Floorplan
 ---------
 
 This is the first cut, redone from each complete synthesis by the floorplan scripts, which derive the outline from the netlist.
 
-* The die is about 380 by 288 um. Two rows of four partitions, each about 78 by 130 um, sit on either side of a 12 um spine. Channels between partitions are 12 um, and so are the columns at the west and east edges.
+* In the first cut the die is 372 by 288 um. Two rows of four partitions, each 78 by 130 um, sit on either side of a 12 um spine. Channels between partitions are 12 um, and so are the columns at the west and east edges.
 * Every partition pin is on the spine edge, on M5. The north row is placed R0 and the south row MX, so both face the spine. Signals from the far edge of the die reach a partition over the other row on M7.
 * In a partition the egress counter banks form a column on the west side, and the ingress counter banks with the egress threshold macro a column on the east side, pins facing the logic. The ingress threshold macro sits at the outer edge between the columns.
 * The spine holds the crossbar and pool sum at its middle, so that no partition is more than about 190 um from it, and the stagger gates and answer lanes along its length.
 * The west column holds the first through-bus stage and the east column the second. The bus crosses the partitions on M6 with repeaters in the channels, and the crossbar also uses M6 and M7 over the partitions.
 * Partitions use M1 to M5 with their supply pins on M5 straps. The top routes signals up to M7 and carries power on M8 and M9 from the bumps, with the VSS array offset by half a pitch.
 
-The latest placement, of both levels with 8 credit slots per bank and ``TRACKER_DEPTH`` = 20, gave these figures.
-They are estimates on placement parasitics and ideal clocks.
+The placement of both levels from RTL commit ``5bfaf59`` gave these figures, on placement parasitics and ideal clocks.
 
 ===========================================  ==================================  ==================================
 figure                                       partition                           top
 ===========================================  ==================================  ==================================
-outline                                      86.4 by 140.4 um                    403.9 by 308.9 um (0.765)
-utilization                                  54.0% at floorplan, 59.5% placed    partitions as macros
-logic cells                                  31,565                              40,378 (top only)
-worst setup slack at SS, all modes           +13.3 ps                            +72.6 ps
-scan chains                                  16 of 394 to 448 flops (7.0%)       8 of 561 to 619 flops (5.9%)
-largest share of scan flops on one edge      26.4%                               within its groups
-IR estimate at 1.25 x peak                   0.33% VDD, 0.35% VSS                1.41% VDD, 1.66% VSS
+outline                                      92.0 by 149.0 um                    426.4 by 326.2 um (0.765)
+utilization                                  53.9% at floorplan, 59.9% placed    82.8%, partitions as macros
+logic cells                                  38,109                              39,578 (top only)
+worst setup slack at SS, all modes           +0.4 ps                             +44.8 ps
+SLVT share of logic cells                    11.0%                               23.7%
+scan chains                                  16 of 447 to 526 flops (8.4%)       8 of 561 to 619 flops (5.9%)
+largest share of scan flops on one edge      26.9%                               not reported
 ===========================================  ==================================  ==================================
 
-The top's IR estimate treats each partition's supply pins as lumped nodes, so it is checked again on the routed partitions.
-The partition's tightest path runs from the egress threshold macro's read data into the limit computation of the decide stage.
+The partition's tightest path at placement runs from the ingress threshold macro's read data into the limit computation of the decide stage.
+The top's runs from the ``test_mode`` port to the far partition.
+
+The partition was then placed again from the same RTL, with the placer's routability target lowered and buffers at the scan ports, and taken through clock tree synthesis, global routing and detailed routing.
+Timing is from the router's own extraction, with the flow's constraints of all three modes at once, and the macros have typical views only.
+
+===================================  ============  ============  ==============  ==============
+figure                               placed        clock tree    global route    detailed route
+===================================  ============  ============  ==============  ==============
+instances                            41,180        43,902        44,345          45,258
+worst setup slack at SS              +25.6 ps      0.0 ps        +0.9 ps         +0.4 ps
+worst hold slack at SS, FF           +12.1, +1.5   -4.4, -2.7    -5.3, -2.6      +9.2, +3.4
+hold buffers, share of cell area     23 cells      2.6%          3.1%            3.8%
+SLVT share of logic cells            13.2%         11.0%         12.2%           11.9%
+mean tree latency, groups 0 to 3                   266 to 279    274 to 285      257 to 272 ps
+overflow, DRC, antennas                                          0               0, 0
+===================================  ============  ============  ==============  ==============
+
+With the views of this partition the top was placed again, and its worst setup slack fell to -22.5 ps.
+Every failing path starts at the ``test_mode`` port and runs through the controller's AND into the scan enable tree.
+``test_mode`` is held by case analysis in every sign-off mode, so these paths exist only in the flow's constraints, which leave it free.
+The top's clock tree and routing have not been run.
+
+The IR estimates were made on the placement of run ``place_02`` and not repeated since.
+There the router's own grid analysis gave 0.33% (VDD) and 0.35% (VSS) in the partition and 1.41% and 1.66% at the top's partition pins, at 1.25 times peak.
+The top's estimate treats each partition's supply pins as lumped nodes, so it is checked again on the routed partitions.

@@ -26,8 +26,8 @@ Each run is a plusarg of the one bench, and every run ends with ``BENCH PASS`` o
 run                 what it checks
 ==================  ================================================================================
 ``workload``        Every pipeline admits with remote reservations and releases in every cycle, then with egress rejects and rollbacks. Prints ``FIGURE throughput_milli``, the lowest of the three rates over the eight pipelines, which must be 1000, and gives the activity for power.
-``classes``         One priority group over all 16 ports, so that the bank mapping spreads it (R2), then traffic spread over ports, groups and queues.
-``contention``      A fixed permutation that keeps every egress view busy (R12), then three sources meeting one destination in bursts within admissible traffic (R5).
+``classes``         One priority group over all 16 ports, so that the bank mapping spreads it (R2), then traffic spread over ports, groups and queues. Both rates must be 1000.
+``contention``      A fixed permutation that keeps every egress view busy (R12), then three sources meeting one destination within admissible traffic (R5, X1, X2), once in every third cycle with the other destinations loaded full and once in bursts of one cycle in six within a rotating permutation. All three descriptor rates must be 1000.
 ``config``          Threshold and pool writes while every egress view is busy and while one destination is flooded, cells before and after each write checked against the old and new values (R3).
 ``saturation``      Every counter field filled to its largest value, then a credit below zero and the sticky error flag (R4).
 ``pool``            Pool size written below the shared use while it grows, with the overrun against the bound, then the dynamic limit over the alpha codes (R11, S4).
@@ -39,7 +39,22 @@ run                 what it checks
 ``random``          Random thresholds near the traffic, random link stalls and releases.
 ==================  ================================================================================
 
-The ``workload`` and ``contention`` runs also cover the crossbar's matching (S1), because a source that waits for one busy destination would hold their rates below 1000.
+In every run whose rate must be 1000, the pattern of reservations and releases is admissible for the crossbar (see *Creedite-ADM interface*, Throughput), so a rate below 1000 is a fault of the design. The releases of the ``workload`` and ``classes`` runs credit a permutation of source pipelines in every cycle, on a rotation shared by all eight pipelines.
+
+Head-of-line and unit benches
+-----------------------------
+
+These benches are smaller than the top-level testbench and check one structure each. Each ends with ``BENCH PASS`` or fails.
+
+=====================  ===================  ===============================================================================================
+bench                  make target          what it checks
+=====================  ===================  ===============================================================================================
+head-of-line           ``hol-bench``        The whole top. Pipeline 0 sends to destinations A, A, B, B and pipeline 1 to A, B, A, B, with no other traffic at A or B. Prints ``FIGURE hol_throughput_milli``, the lower descriptor rate of the two over 300 cycles, which must be 1000, and checks that every verdict comes in order and accepts its cell (S1).
+test clock controller  ``unit-tcc``         The controller alone. Every group at every edge in func and through reset, one group per shift edge with the scan enable high, the 8-cycle stop, a frame completed before capture, exactly two capture edges with the scan enable low, equal shift counts per group, a restarted stop window, and the return to func (S2).
+crossbar plane         ``unit-plane``       One plane with model partitions. Latency, the credit loops, hot-spot fairness, a permutation, stalls, random traffic with order per pair, and the head-of-line case with and without a permutation around it, which must run at 1000 for every source (S1). The three-to-one pattern of X1, uniform traffic and the rotating permutation print their rates without a pass mark.
+=====================  ===================  ===============================================================================================
+
+The head-of-line cases of both benches were seen to fail on a copy of the RTL whose source buffers let entries leave in order only, where one of the two sources ran at 666 milli.
 
 Reset
 -----
@@ -116,13 +131,43 @@ Sign-off
 --------
 
 The sign-off command runs the bench on the RTL and the netlists, coverage, mutants, equivalence, crossings, timing in every mode at the slow and fast corners, the layout checks, IR drop, DRC and LVS, for the partition and the top.
-CI runs the bench, the lock check and the flow through global placement with an equivalence proof, and ``signoff run --early`` on both levels.
+CI runs the lock check and the bench of both levels with the top's mutants, the four-state simulation, the head-of-line and unit benches, the flow of the partition through global placement with the scan targets, the scan shift simulation and an equivalence proof, the top's synthesis, and ``signoff run --early`` on both levels.
 
 Status
 ------
 
-* ``make model`` ran both models to the end at the sizes above with no error (445,192 and 452,854 states, 23 and 38 s on two threads), and each fault put into a copy of a model gave a counterexample.
-* The twelve bench runs were run on the complete RTL. No verdict or counter differed from the model in any run. With the crossbar's second matching round the ``contention`` run passes. The ``workload`` and ``classes`` runs fail on throughput alone (830 and 840 milli), because their releases send the ingress credits of several pipelines to one source pipeline in the same cycle. Their release pattern is being made a permutation in every cycle, and the miss stays open until those runs pass.
-* The own scripts and sign-off have not yet been run on the complete design.
+``make model`` ran both models to the end at the sizes above with no error (445,192 and 452,854 states, 23 and 38 s on two threads), and each fault put into a copy of a model gave a counterexample.
 
-The results, and what failed or was left unchecked, are kept with the runs.
+The twelve bench runs were run on the RTL of commit ``5bfaf59`` (two matching rounds in the crossbar, 16 ingress credit slots per bank), in Verilator and in the four-state simulator, and again in sign-off's bench job.
+No verdict or counter differed from the model in any run.
+Eleven runs pass, and ``contention`` fails on its burst phase (X2).
+The head-of-line bench, both unit benches and the four-state simulation (seeds 1 to 3) pass on the same RTL.
+
+=============================  =========================  ==============  =====================
+figure                         run                        testbench runs  sign-off's bench job
+=============================  =========================  ==============  =====================
+``throughput_milli``           ``workload``, both phases  1000            1000
+``single_class_milli``         ``classes``                1000            1000
+``uniform_milli``              ``classes``                1000            1000
+``permutation_milli``          ``contention``             1000            1000
+``three_to_one_milli``         ``contention``             1000            1000
+``three_to_one_burst_milli``   ``contention``             666             752
+``pool_overrun_units``         ``pool``                   2,795           2,825
+``hol_throughput_milli``       head-of-line bench         1000            not part of the job
+=============================  =========================  ==============  =====================
+
+Sign-off's job builds the same sources with its own options, among them a randomized start state. The burst figure moves with that, and it stays well below 1000 in both.
+The pool overrun stays well inside the bound of *Creedite-ADM interface*, section Pool totals.
+``uniform_milli`` was 1000 on 13 of 14 seeds in the testbench runs, and 995 on the other, from one lost cycle in its window.
+In the plane's unit bench the three-to-one pattern ran at 1000 for every source.
+
+The own scripts and the flow checks stand as follows:
+
+* Scan shift simulation and scan targets pass on the partition at global and at detailed routing, from commit ``5bfaf59``. The scan shift simulation of the whole top with all 136 chains has not been run on this RTL.
+* The placed-design and floorplan-target checks pass on the placement of both levels, and ``signoff run --early`` gives PARTIAL with every check that ran passing, at both levels.
+* Equivalence with the RTL was proved for the placed and the routed partition and for the placed top, with the partitions compared at their pins.
+* Flat timing and the IR script at 1.25 times peak have not been run, because the top has no clock tree or routing yet.
+
+Sign-off's mutant job last stopped before its first mutant, on a testbench that then failed the ``classes`` run on the unmutated RTL, and it has not been repeated since.
+Coverage, gate-level simulation of the whole top and sign-off itself have not been run at either level.
+That the scan enable is 0 in functional operation before the first reset follows from the AND with ``test_mode`` in the controller, and no bench checks it.
