@@ -34,6 +34,7 @@ package adm_ref_model;
     int seq;
     int t;                              // descriptor transfer
     int v;                              // verdict transfer
+    int first;                          // first cycle the verdict was offered
     bit [63:0] desc;
     bit [15:0] verdict;
     bit [63:0] in_word;                 // ingress threshold word seen by the lookup
@@ -73,12 +74,13 @@ package adm_ref_model;
 
     // WINDOWS, IN CYCLES
     int in_lookup_min = 1;              // descriptor transfer to ingress lookup
-    int in_lookup_slack = -1;           // lookup at most this late when not back-pressured, -1 for unknown
-    int eg_lookup_min = 2;              // descriptor transfer to egress lookup
-    int answer_min = 1;                 // egress lookup to verdict transfer
-    int release_eg_min = 1;             // release transfer to egress credit
-    int release_eg_max = 32;
-    int release_in_min = 2;             // release transfer to ingress credit in the source pipeline
+    int in_lookup_slack = 0;            // extra delay of a lookup with no back-pressure near it, -1 for unknown
+    int stall_margin = 5;               // cycles after the transfer in which back-pressure means a stall
+    int eg_lookup_min = 8;              // descriptor transfer to egress lookup
+    int answer_min = 9;                 // egress lookup to the first cycle of its verdict
+    int release_eg_min = 2;             // release transfer to egress credit
+    int release_eg_max = 8;
+    int release_in_min = 6;             // release transfer to ingress credit in the source pipeline
     int sum_delay = 10;                 // charge to first lookup that sees it in the pool sum
     int sticky_quiet = 64;
 
@@ -100,6 +102,7 @@ package adm_ref_model;
     int desc_time [PIPES][$];
     bit [63:0] desc_data [PIPES][$];
     int verdict_time [PIPES][$];
+    int verdict_first [PIPES][$];       // first cycle the verdict was offered
     bit [15:0] verdict_data [PIPES][$];
     int ready_low [PIPES][$];
     int release_pipe [$];
@@ -155,6 +158,7 @@ package adm_ref_model;
         desc_time[p].delete();
         desc_data[p].delete();
         verdict_time[p].delete();
+        verdict_first[p].delete();
         verdict_data[p].delete();
         ready_low[p].delete();
       end
@@ -173,8 +177,9 @@ package adm_ref_model;
       desc_data[p].push_back(data);
     endfunction
 
-    function void log_verdict(int p, int cycle, bit [15:0] data);
+    function void log_verdict(int p, int cycle, int first, bit [15:0] data);
       verdict_time[p].push_back(cycle);
+      verdict_first[p].push_back(first);
       verdict_data[p].push_back(data);
     endfunction
 
@@ -371,7 +376,7 @@ package adm_ref_model;
           sum_prefix[view][k].delete();
           total = 0;
           sum_prefix[view][k].push_back(0);
-          foreach (sum_keys[view][k][i]) begin
+          for (int i = 0; i < sum_keys[view][k].size(); i++) begin
             total += sum_keys[view][k][i] & 64'hffff;
             sum_prefix[view][k].push_back(total);
           end
@@ -475,9 +480,7 @@ package adm_ref_model;
       if ($countones(allowed) == 1)
         exact++;
       if (!allowed[seen])
-        fail($sformatf({"pipe %0d tag %0d cycle %0d ingress entry %0d size %0d: class %0d, allowed %b;",
-                        " min %0d..%0d of %0d, shared %0d..%0d of min(dyn %0d..%0d, cap %0d) sum %0d..%0d,",
-                        " headroom %0d..%0d of %0d lossless %0d"},
+        fail($sformatf("pipe %0d tag %0d cycle %0d ingress entry %0d size %0d: class %0d, allowed %b; min %0d..%0d of %0d, shared %0d..%0d of min(dyn %0d..%0d, cap %0d) sum %0d..%0d, headroom %0d..%0d of %0d lossless %0d",
                        txns[x].pipe, txns[x].desc[8:0], txns[x].t, ops[l].index, size, seen, allowed,
                        low[0], high[0], min_limit, low[1], high[1], dyn_low, dyn_high, cap, sum_low, sum_high,
                        low[2], high[2], headroom_limit, lossless));
@@ -532,8 +535,7 @@ package adm_ref_model;
       if ($countones(allowed) == 1)
         exact++;
       if (!allowed[seen])
-        fail($sformatf({"pipe %0d tag %0d cycle %0d egress pipe %0d entry %0d size %0d: class %0d, allowed %b;",
-                        " min %0d..%0d of %0d..%0d, shared %0d..%0d of dyn %0d..%0d, sum %0d..%0d"},
+        fail($sformatf("pipe %0d tag %0d cycle %0d egress pipe %0d entry %0d size %0d: class %0d, allowed %b; min %0d..%0d of %0d..%0d, shared %0d..%0d of dyn %0d..%0d, sum %0d..%0d",
                        txns[x].pipe, txns[x].desc[8:0], txns[x].t, ops[l].pipe, ops[l].index, size, seen,
                        allowed, low[0], high[0], limit_low, limit_high, low[1], high[1], dyn_low, dyn_high,
                        sum_low, sum_high));
@@ -594,6 +596,7 @@ package adm_ref_model;
           x.seq = i;
           x.t = desc_time[p][i];
           x.v = verdict_time[p][i];
+          x.first = verdict_first[p][i];
           x.desc = d;
           x.verdict = v;
           x.in_word = '0;
@@ -613,15 +616,15 @@ package adm_ref_model;
                 op_t op;
                 op = blank_op(OP_WRITE, 1, p, d[59:52]);
                 op.lo = x.t + eg_lookup_min;
-                op.hi = max2(op.lo, x.v - answer_min);
+                op.hi = max2(op.lo, x.first - answer_min);
                 op.stream = p;
                 op.seq = i;
                 op.word = data;
                 add_op(op);
                 eg_written[p][d[59:52]] = 1'b1;
               end
-              3'd3: pools.push_back('{0, p, x.t, x.t, i, longint'(data[19:0])});
-              3'd4: pools.push_back('{1, p, x.t, x.v + 8, i, longint'(data[19:0])});
+              3'd3: pools.push_back('{0, p, x.t + 1, x.t + 1, i, longint'(data[19:0])});
+              3'd4: pools.push_back('{1, p, x.t + 1, x.t + 1, i, longint'(data[19:0])});
               default: ;
             endcase
           end
@@ -641,8 +644,7 @@ package adm_ref_model;
             // Back-pressure near the transfer can delay the lookup past its nominal cycle.
             while (low_pointer < ready_low[p].size() && ready_low[p][low_pointer] < x.t - 2)
               low_pointer++;
-            stalled = low_pointer < ready_low[p].size() &&
-                      ready_low[p][low_pointer] <= x.t + in_lookup_min + in_lookup_slack + 2;
+            stalled = low_pointer < ready_low[p].size() && ready_low[p][low_pointer] <= x.t + stall_margin;
 
             op = blank_op(OP_LOOKUP, 0, p, ingress_index);
             op.lo = x.t + in_lookup_min;
@@ -666,7 +668,7 @@ package adm_ref_model;
             if (v[11:10] != 2'd1) begin
               op = blank_op(OP_LOOKUP, 1, dst, egress_index);
               op.lo = x.t + eg_lookup_min;
-              op.hi = max2(op.lo, x.v - answer_min);
+              op.hi = max2(op.lo, x.first - answer_min);
               op.stream = p;
               op.seq = i;
               op.txn = txns.size();
@@ -682,9 +684,13 @@ package adm_ref_model;
             end
 
             if (v[11:10] == 2'd2 && v[14:13] != 2'd3) begin
+              // A verdict offered right after the one before it may have waited in the skid register, and its
+              // rollback then left at retirement, before the verdict was offered.
               op = blank_op(OP_CREDIT, 0, p, ingress_index);
-              op.lo = x.v;
-              op.hi = x.v;
+              op.lo = x.first;
+              if (i > 0 && verdict_time[p][i - 1] > verdict_first[p][i - 1] && x.first <= verdict_time[p][i - 1] + 1)
+                op.lo = min2(x.first, x.t + eg_lookup_min + answer_min - 1);
+              op.hi = max2(x.first, x.v);
               op.stream = p;
               op.seq = i;
               op.after_seq = i;
