@@ -48,3 +48,33 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not routed
      - not run
      - 5,502
+   * - ``place_03``
+     - adm_pipe
+     - 5bfaf59
+     - placement
+     - +0.4
+     - 0
+     - +1.1 (ideal clocks)
+     - not routed
+     - not run
+     - 6,162
+   * - ``place_03``
+     - adm_top
+     - 5bfaf59
+     - placement
+     - +44.8
+     - 0
+     - +1.4 (ideal clocks)
+     - not routed
+     - not run
+     - 5,497
+   * - ``pipe_route_01``
+     - adm_pipe
+     - 5bfaf59
+     - detailed route and routed repair
+     - +0.2
+     - 0
+     - +3.4
+     - 0 at global route
+     - 0 (router's check)
+     - 6,626
