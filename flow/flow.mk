@@ -49,6 +49,8 @@ STEPS_global_place = do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 STEPS_place        = do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
 STEPS_cts          = do-4_1_cts do-4_cts
 STEPS_global_route = do-5_1_grt
+STEPS_route        = do-5_2_route
+STEPS_final        = do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-klayout_tech do-klayout do-gds-merged
 
 # $(1) stamp, $(2) stamp of the stage before, $(3) input files
 define stamp
@@ -92,13 +94,19 @@ $$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/global_place.hash pnr-force
 $$($(1)_STAMPS)/report.hash: $$($(1)_STAMPS)/place.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
 $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place.hash pnr-force
-	@$$(call stamp,$$@,$$<,$(if $(9),$(FLOW_SCRIPTS)/$(9) $(FLOW_SCRIPTS)/clock_trees.tcl))
+	@$$(call stamp,$$@,$$<,$(if $(9),$(FLOW_SCRIPTS)/$(9) $(FLOW_SCRIPTS)/clock_trees.tcl $(FLOW_SCRIPTS)/clock_gates.tcl))
 $$($(1)_STAMPS)/cts_report.hash: $$($(1)_STAMPS)/cts.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
 $$($(1)_STAMPS)/global_route.hash: $$($(1)_STAMPS)/cts.hash pnr-force
 	@$$(call stamp,$$@,$$<,)
 $$($(1)_STAMPS)/global_route_report.hash: $$($(1)_STAMPS)/global_route.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
+$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/global_route.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(if $(9),$(ADM_ROOT)/tools/route_repair.tcl $(FLOW_SCRIPTS)/port_buffers.tcl))
+$$($(1)_STAMPS)/route_report.hash: $$($(1)_STAMPS)/route.hash pnr-force
+	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
+$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route.hash pnr-force
+	@$$(call stamp,$$@,$$<,)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.hash
 	mkdir -p $$($(1)_RESULTS)
@@ -132,6 +140,9 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts.hash $$($(1)_RESULTS)/3_place.od
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/global_route.hash $$($(1)_RESULTS)/4_cts.odb
 	$$(call orfs,$(2),$(STEPS_global_route))
 
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_STAMPS)/route.hash $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call orfs,$(2),$(STEPS_route))
+
 $$($(1)_DIR)/cts/cts.def: $$($(1)_STAMPS)/cts_report.hash $$($(1)_RESULTS)/4_cts.odb
 	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_cts \
 	  REPORT_STAGE=4_cts REPORT_DIR=$$($(1)_DIR)/cts REPORT_NAME=cts)
@@ -140,18 +151,31 @@ $$($(1)_DIR)/global_route/global_route.def: $$($(1)_STAMPS)/global_route_report.
 	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_global_route \
 	  REPORT_STAGE=5_1_grt REPORT_DIR=$$($(1)_DIR)/global_route REPORT_NAME=global_route)
 
+$$($(1)_DIR)/route/route.def: $$($(1)_STAMPS)/route_report.hash $$($(1)_RESULTS)/5_2_route.odb
+	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_route \
+	  REPORT_STAGE=5_2_route REPORT_DIR=$$($(1)_DIR)/route REPORT_NAME=route)
+
+# Fillers, the final database and the merged GDS, named as sign-off reads them
+$$($(1)_DIR)/final/$(2).gds: $$($(1)_STAMPS)/final.hash $$($(1)_RESULTS)/5_2_route.odb
+	$$(call orfs,$(2),$(STEPS_final))
+	mkdir -p $$(@D)
+	cp $$($(1)_RESULTS)/6_final.def $$(@D)/$(2).def
+	cp $$($(1)_RESULTS)/6_1_merged.gds $$@
+
 # An error leaves the window open, so the session is given a time limit.
 $$($(1)_DIR)/layout.png: $$($(1)_DIR)/placed.def $(FLOW_SCRIPTS)/picture.tcl
 	PICTURE_VIEWS=$$($(1)_DIR)/views.txt PICTURE_DEF=$$< PICTURE_PNG=$$@ PICTURE_SIZE=560 PICTURE_NAMES=$$(PICTURE_NAMES_$(2)) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -gui -no_init -no_splash $(FLOW_SCRIPTS)/picture.tcl
 
-.PHONY: $(1)-floorplan $(1)-grid $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-picture
+.PHONY: $(1)-floorplan $(1)-grid $(1)-global-place $(1)-place $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-picture
 $(1)-floorplan: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb
 $(1)-grid: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_DIR)/placed.def
 $(1)-cts: $$($(1)_DIR)/cts/cts.def
 $(1)-global-route: $$($(1)_DIR)/global_route/global_route.def
+$(1)-route: $$($(1)_DIR)/route/route.def
+$(1)-final: $$($(1)_DIR)/final/$(2).gds
 $(1)-picture: $$($(1)_DIR)/layout.png
 endef
 

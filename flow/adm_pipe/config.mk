@@ -66,6 +66,9 @@ export POST_PDN_TCL = $(ADM_FLOW)/pins_pipe.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The credit queue logic round the ingress threshold macro's south-west corner routes to 105 % of the
+# gcell capacity there, so cells start to swell at 80 % demand to leave room for the repair buffers.
+export GLOBAL_PLACEMENT_ARGS  = -routability_target_rc_metric 0.8
 export TNS_END_PERCENT        = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ADM_FLOW)/dont_use.tcl
 
@@ -75,11 +78,18 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(ADM_FLOW)/dont_use.tcl
 # to cts_pipe.tcl, which reads the constraints again, balances the four group
 # trees against each other and repairs setup and hold. The hold margin covers
 # the partition's hold in flat timing at the top.
+export PRE_CTS_TCL            = $(ADM_FLOW)/clock_gates.tcl
 export CTS_ARGS               = -max_skew 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(ADM_FLOW)/cts_pipe.tcl
 export ADM_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 15
+
+# DETAILED ROUTING
+
+# Setup and hold are repaired once more on extracted wires, by a hook of the
+# router's own.
+export POST_DETAIL_ROUTE_TCL = $(ADM_ROOT)/tools/route_repair.tcl
 
 # ROUTING LAYERS
 

@@ -96,12 +96,20 @@ source $::env(MAKE_TRACKS)
 # MACRO COLUMNS
 
 # Macro origins stay on the 0.048 um grid so that their M4 pins sit on tracks.
+# The register files' M4 obstructions reach their edges and count as wide
+# metal, so macros in a column either abut or stand 0.072 um apart. A bank
+# whose height is off the grid would otherwise leave a gap of 0.032 um.
 set ::pin_grid 0.048
+set ::wide_spacing 0.072
 
 proc place_column {insts x_left x_right orientation y_top} {
   foreach inst $insts {
     lassign [master_size $inst] w h
     set y [snap_down [expr {$y_top - $h}] $::pin_grid]
+    set gap [expr {$y_top - $h - $y}]
+    if {$gap > 0.001 && $gap < $::wide_spacing} {
+      set y [expr {$y - $::pin_grid}]
+    }
     if {$x_left ne ""} {
       set x $x_left
     } else {

@@ -1,13 +1,21 @@
 # DESIGN OF THE STAGE
-# Placement is timed with ideal clocks, later stages with the built tree, and from global routing on with
-# the routes' parasitics.
+# Placement is timed with ideal clocks, later stages with the built tree, global routing with the routes'
+# estimated parasitics and detailed routing with extracted ones.
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb $stage.sdc
+set routed [expr {$stage eq "5_2_route"}]
+# Detailed routing writes no constraints of its own, so it is read with those of global routing.
+load_design $stage.odb [expr {$routed ? "5_1_grt.sdc" : "$stage.sdc"}]
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-if {[string index $stage 0] >= 5} {
+if {$routed} {
+  # The timer takes extracted parasitics through SPEF.
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir $::env(REPORT_DIR)
+  write_spef $::env(REPORT_DIR)/$::env(REPORT_NAME).spef
+  read_spef $::env(REPORT_DIR)/$::env(REPORT_NAME).spef
+} elseif {[string index $stage 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
@@ -97,11 +105,11 @@ if {[string index $stage 0] >= 4 && [$block findBTerm clk_g0] ne "NULL"} {
 
 # Overflow left by the last global route in the stage's log: the total of a full route's final report, or
 # what an incremental route left over the adjusted capacity
-if {[string index $stage 0] >= 5} {
+if {[string index $stage 0] >= 5 && !$routed} {
   set overflow unknown
   set log [open $::env(LOG_DIR)/$stage.log]
   foreach line [split [read $log] "\n"] {
-    if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+ / [0-9]+ / ([0-9]+)} $line -> tracks]} {
+    if {[regexp {^Total\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)} $line -> tracks]} {
       set overflow $tracks
     } elseif {[regexp {GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks} $line -> tracks]} {
       set overflow $tracks
@@ -109,6 +117,19 @@ if {[string index $stage 0] >= 5} {
   }
   close $log
   puts $figures "overflow_tracks $overflow"
+}
+
+# Violations that the router's last iteration left, one marker each in its report
+if {$routed} {
+  set violations 0
+  set report [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+  puts $figures "drc_violations $violations"
 }
 
 foreach corner $::env(CORNERS) {

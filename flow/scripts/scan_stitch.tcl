@@ -161,6 +161,7 @@ proc scan_remove_unread {net} {
   }
 }
 
+set scan_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 foreach chain $chains {
   lassign $chain index group order
   set bit [expr {$first_bit + $index}]
@@ -168,12 +169,20 @@ foreach chain $chains {
     error "scan_stitch.tcl: chain $index of group $group is empty"
   }
 
+  # The RTL leaves scan_in unread, so port buffering gave it no buffer. Each chain gets one at its port,
+  # so that the wire to the first flop is driven by a cell and repair can add hold delay behind it.
   set scan_in [$block findBTerm "scan_in\[$bit\]"]
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$bit\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$bit\]"]
+    $scan_in connect $port_net
   }
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_in_buffer_$bit"]
+  $buffer setLocation {*}[scan_port_location $block "scan_in\[$bit\]"]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_chain_$bit"]
+  [$buffer findITerm Y] connect $net
   foreach name $order {
     set inst [$block findInst $name]
     set si [$inst findITerm SI]
@@ -184,13 +193,24 @@ foreach chain $chains {
     set net [scan_output_net $block $inst]
   }
 
+  # The last flop also drives its own functional loads, and port buffering ran before the stitch, so the
+  # port gets a buffer of its own beside that flop. Without it the flop's QN drives the port wire at a
+  # slew of about 200 ps.
+  set buffer [odb::dbInst_create $block $scan_buffer_master "scan_out_buffer_$bit"]
+  $buffer setLocation {*}[[$block findInst [lindex $order end]] getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+  [$buffer findITerm Y] connect $port_net
+
   # The RTL ties scan_out low. The tie cell, and any buffer after it, goes once nothing else reads its net.
   set scan_out [$block findBTerm "scan_out\[$bit\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $net
+  $scan_out connect $port_net
   scan_remove_unread $old_net
 }
+global_connect
 
 # CHAIN DEFINITIONS
 if {[info exists ::env(SCAN_CHAIN_DIR)]} {
