@@ -38,7 +38,7 @@ early: pipe-place syn-top
 	signoff run signoff/adm_top.toml --early build/syn/adm_top/synth.v -j $(SIGNOFF_CORES) --out build/signoff/adm_top.early
 
 # SIGN-OFF
-signoff:
+signoff: pipe-final
 	signoff run signoff/adm_pipe.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/adm_top.toml -j $(SIGNOFF_CORES)
 

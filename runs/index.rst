@@ -72,9 +72,9 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - adm_pipe
      - 5bfaf59
      - detailed route and routed repair
-     - +0.2
+     - +0.4
      - 0
-     - +3.4
+     - +3.8
      - 0 at global route
      - 0 (router's check)
      - 6,626

@@ -28,13 +28,14 @@ Fixes in the next run
 ---------------------
 
 - The scan stitch puts a BUFx4 at every scan input and behind the last flop of every chain.
-- Clock gates are sized from ICGx1 to ICGx4 before the tree, so that the tree builder hangs their loads directly.
+- Clock gates are sized from ICGx1 to ICGx4 before the tree. The tree builder still puts a buffer behind every gate,
+  but the larger gate drives it faster (about 20 ps shorter trees in one trial).
 - Global placement aims its routability at 0.8 of the stock target, which swelled the crowded cells round the
   macro corner (0.9 left 6 tracks, 0.7 left 6, 0.8 left 3 before detailed routing, and 0 in the official run).
 - Stacked macros abut or stand one wide-metal spacing apart; the first detailed route found three M4 spacing
   markers between egress banks 0.032 um apart.
-- A routed repair with a 15 ps hold margin and a second pass at 0 for ends whose setup can't pay for it, with the
-  flow's kept-out cells applied and a buffer added at any port that meets logic directly (``occ_in[31]``).
+- A routed repair that first puts back a buffer at any port that meets logic directly (``occ_in[31]``), keeps the
+  flow's kept-out cells out, repairs with a 2 ps setup margin, and then makes a second hold pass.
 
 Results
 -------
@@ -49,7 +50,7 @@ Results
    * - WNS / TNS, slow
      - -11.0 / -30.9 ps
      - +0.9 / 0 ps
-     - +0.2 / 0 ps
+     - +0.4 / 0 ps
    * - WNS, fast
      - +91.9 ps
      - +90.1 ps
@@ -57,7 +58,7 @@ Results
    * - hold WNS, slow / fast
      - -9.4 / -15.0 ps
      - -5.3 / -2.6 ps
-     - +9.3 / +3.4 ps
+     - +9.8 / +3.8 ps
    * - overflow
      - 15 tracks
      - 0
@@ -69,7 +70,7 @@ Results
    * - hold buffers, share of cell area
      - 3,153, 3.8 %
      - 2,554, 3.1 %
-     - 3,250, 3.9 %
+     - 3,251, 3.9 %
    * - SLVT share of logic cells
      - 12.7 %
      - 12.2 %
@@ -86,10 +87,10 @@ Results
 The routed database is equivalent to the RTL (exit 0, 13 s), and the scan target and scan shift checks pass on it
 (groups of 1,968, 1,951, 2,101 and 1,790 flops, 26.9 % of the scan flops on the largest shift edge).
 
-A trial of sign-off's timing on a copy of the routed database of 01:58 (``--only slack,electrical``) passed slack in
-all three modes at SS, TT and FF (``setup_slack_ns=0.000631 hold_slack_ns=0.004338``) and failed electrical on one
-port that met logic with no buffer (``occ_in[31]``), which the port-buffer step above now mends. The electrical
-check was not run again on the final database. Paths through the memory macros rest on their typical views and are
+A first run of sign-off's timing on a copy of an earlier routed database (``--only slack,electrical``) passed slack
+and failed electrical on one port that met logic with no buffer (``occ_in[31]``), which the port-buffer step above
+now mends. On the final routed and filled database both checks pass, setup by 0.16 ps and hold by 4.5 ps, in all
+three modes at SS, TT and FF. Paths through the memory macros rest on their typical views and are
 estimates.
 
 Not run: sign-off as a whole (DRC and LVS decks, power, IR), the partition's views from the routed database, and

@@ -37,7 +37,7 @@ Open (see `signoff/pending`, `doc/integration.rst` and `doc/verification.rst`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV, partition | 800 MHz | WNS +0.2 ps, hold +3.4 ps at FF, routed (flow timing) | `pipe_route_01` |
+| core clock at SS with OCV, partition | 800 MHz | routed: sign-off's slack check passes in all modes at SS, TT and FF (setup +0.16 ps, hold +4.5 ps) | `pipe_route_01` |
 | core clock at SS with OCV, top | 800 MHz | WNS +44.8 ps placed, ideal clocks | `place_03` |
 | sustained rate per pipeline | 1000 milli | 1000 (workload); 666 in the burst contention phase | bench, 02:20 |
 | scan chains per level, balance | 16 and 8, within 10 % | 16 at 8.4 %, 8 at 5.9 % | `place_03` |
