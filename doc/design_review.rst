@@ -142,6 +142,11 @@ The changed plan then had a review of its own on the same terms as the first two
      - high
      - The request plane lets a source send two messages a cycle to two different destinations (its first and last grant in round-robin order), and every destination still takes one. The second credit returns to the partition through a counter at the top one cycle later. The credit plane keeps one message a cycle per source.
      - bench run ``contention`` (burst phase at 1000 with at most 18 of 20 tracker entries in use), unit bench of a crossbar plane (burst pattern at 1000 for every source, and a source sending to two destinations released in one cycle)
+   * - X3
+     - Both grant-and-accept rounds, the removal of the matched entries and the data selection in one cycle. The routed top missed setup by 210.2 ps at SS in ``func`` and ``capture`` (run top_route_01) on about 55 cells from a source buffer's registers through both rounds into the destination registers, with the crossbar spread over the spine and the channels.
+     - high
+     - The match is registered: one cycle runs both rounds from per-destination entry counts kept in registers, the next removes the matched entries and loads their data into the destination registers, and the next match masks the entries that are leaving. A reservation and a credit take one cycle more across the top, so the tracker loop grows from 17 to 18 cycles and the tracker from 20 to 21 entries (at 20 the burst falls to 928 milli).
+     - every bench run at both levels, the unit bench of a crossbar plane (latency 4), the checks of entry counts against entries and of leaving entries in the buffer, sign-off timing of the routed top
 
 Review of the crossbar change
 -----------------------------

@@ -382,7 +382,7 @@ from                                   to                                       
 =====================================  ========================================  =======  ===========================================
 descriptor transfer                    its ingress lookup                        1        earlier descriptors, ingress view not ready
 ingress lookup                         ``req_out_valid``                         4        request credits
-``req_out_valid``                      ``req_in_valid`` at the destination       2        destination arbiter, input queue credits
+``req_out_valid``                      ``req_in_valid`` at the destination       3        destination arbiter, input queue credits
 ``req_in_valid``                       egress lookup                             1        earlier requests, egress view not ready
 egress lookup                          ``ans_out_valid``                         4
 ``ans_out_valid``                      ``ans_in_valid`` at the source            2
@@ -391,7 +391,7 @@ retirement                             ``verdict_valid``                        
 retirement                             rollback reaches the ingress view         1        ingress view not ready
 release transfer                       egress credit reaches the egress view     2        earlier releases, view not ready, credit plane credits
 release transfer                       ``crd_out_valid``                         2        as above
-``crd_out_valid``                      ``crd_in_valid`` at the source pipeline   2        destination arbiter, input queue credits
+``crd_out_valid``                      ``crd_in_valid`` at the source pipeline   3        destination arbiter, input queue credits
 ``crd_in_valid``                       ingress credit reaches the ingress view   2        earlier credits, ingress view not ready
 =====================================  ========================================  =======  ===========================================
 
@@ -400,18 +400,18 @@ From these, with ``t`` the cycle of a descriptor's transfer and ``v`` the cycle 
 ==================================  ========================================
 event                               cycle in which it reaches its view
 ==================================  ========================================
-ingress lookup, cell sent on        from ``t + 1`` to ``v - 16``
+ingress lookup, cell sent on        from ``t + 1`` to ``v - 17``
 ingress lookup, cell dropped        from ``t + 1`` to ``v - 5``
-egress lookup of the reservation    from ``t + 8`` to ``v - 9``
+egress lookup of the reservation    from ``t + 9`` to ``v - 9``
 rollback of a rejected cell         from ``u + 2`` to ``v + 2``
 egress credit of a release          from ``r + 2``, with ``r`` the release transfer
-ingress credit of a release         from ``r + 6`` in pipeline ``src_pipe``
+ingress credit of a release         from ``r + 7`` in pipeline ``src_pipe``
 ==================================  ========================================
 
 For the rollback, ``u`` is the cycle in which the verdict two places earlier in order was transferred.
 While ``verdict_ready`` stays high and the ingress view is ready, the rollback reaches the view in exactly cycle ``v``.
 
-Without contention a cell's verdict shows 17 cycles after its transfer, a dropped cell's 6 cycles after, and that of a configuration which completes at once 4 cycles after.
+Without contention a cell's verdict shows 18 cycles after its transfer, a dropped cell's 6 cycles after, and that of a configuration which completes at once 4 cycles after.
 Where the intervals of a lookup and a credit of one entry do not overlap, their order is fixed by the rules in `Counters`_.
 Where they overlap the order is free, and a testbench must accept the verdict that either order gives.
 Once all traffic has stopped and the credit queues have drained (64 idle cycles), every counter equals the charges that the verdicts report minus the credits given, whatever the order was, provided that no credit exceeded its counter.

@@ -42,29 +42,30 @@ Flow of a cell
 The table follows one cell from its descriptor transfer at the partition pin (cycle 0) to its verdict, without contention.
 The destination may be the same pipeline, and the path is the same.
 
-=====  ====================  ================================================================
-cycle  where                 what happens
-=====  ====================  ================================================================
-0      source pin            descriptor transfer
-1      intake, ingress view  issue, tracker entry written, lookup taken (``a``), macro reads start
-2      ingress view          threshold and counter words read, bypass select
-3      ingress view          decide and charge (three-input add)
-4      view and tracker      class returned, counter written, reservation sent
-5      source pin            ``req_out_valid``
-6      top                   source buffer, grant and accept
-7      destination pin       ``req_in_valid``
-8      egress view           lookup taken from the input queue
-9, 10  egress view           read, bypass, decide and charge
-11     egress view           answer out of the view
-12     destination pin       ``ans_out_valid``
-13     top                   answer lane register
-14     source pin            ``ans_in_valid``
-15     tracker               answer registered at the pin
-16     tracker               entry complete, retirement
-17     source pin            ``verdict_valid``
-=====  ====================  ================================================================
+======  ====================  ================================================================
+cycle   where                 what happens
+======  ====================  ================================================================
+0       source pin            descriptor transfer
+1       intake, ingress view  issue, tracker entry written, lookup taken (``a``), macro reads start
+2       ingress view          threshold and counter words read, bypass select
+3       ingress view          decide and charge (three-input add)
+4       view and tracker      class returned, counter written, reservation sent
+5       source pin            ``req_out_valid``
+6       top                   source buffer, grant and accept, match registered
+7       top                   message leaves the source buffer for the destination register
+8       destination pin       ``req_in_valid``
+9       egress view           lookup taken from the input queue
+10, 11  egress view           read, bypass, decide and charge
+12      egress view           answer out of the view
+13      destination pin       ``ans_out_valid``
+14      top                   answer lane register
+15      source pin            ``ans_in_valid``
+16      tracker               answer registered at the pin
+17      tracker               entry complete, retirement
+18      source pin            ``verdict_valid``
+======  ====================  ================================================================
 
-The reservation round trip, from the request at the source pin (cycle 5) to the answer in the tracker (cycle 16), is 11 cycles against the 15 allowed without contention.
+The reservation round trip, from the request at the source pin (cycle 5) to the answer in the tracker (cycle 17), is 12 cycles against the 15 allowed without contention.
 A dropped cell retires in cycle 5 and shows its verdict in cycle 6.
 
 Sizes and margins
@@ -76,16 +77,16 @@ Instances and macros
 ==========  =========  ==================  ======  ==================================================
 level       estimate   cells at synthesis  macros  contents
 ==========  =========  ==================  ======  ==================================================
-partition   25,000     35,879              10      views, credit queues, tracker, crossbar ports
-top         15,000     34,251              0       crossbar planes, pool sum, through bus, controller
-all         215,000    321,283             80      eight partitions and the top
+partition   25,000     35,896              10      views, credit queues, tracker, crossbar ports
+top         15,000     41,904              0       crossbar planes, pool sum, through bus, controller
+all         215,000    329,072             80      eight partitions and the top
 ==========  =========  ==================  ======  ==================================================
 
 The credit queues are the largest storage of a partition, at about 100 cells a slot.
 The ingress view has 16 slots per bank and the egress view 8 (see `Credit queues`_).
-At these depths and ``TRACKER_DEPTH`` = 20 the partition has 7,810 flops, and its synthesis is 44% above the estimate.
+At these depths and ``TRACKER_DEPTH`` = 21 the partition has 7,860 flops, and its synthesis is 44% above the estimate.
 It was 30,249 cells with 8 ingress slots, and each tracker entry costs about 100 cells, so no depth in range brings the partition near 25,000.
-The top has 4,779 flops, and with the partitions as black boxes its synthesis is 2.3 times the estimate, most of the excess being the crossbar's age-ordered source buffers, its second matching round and the second message a cycle on both planes (see `Crossbar queues`_).
+The top has 5,419 flops, and with the partitions as black boxes its synthesis is 2.8 times the estimate, most of the excess being the crossbar's age-ordered source buffers, its second matching round, the second message a cycle on both planes and its registered match (see `Crossbar queues`_).
 The outline below is redone from each synthesis.
 
 Macros of one partition, from the kit's LEF:
@@ -158,15 +159,15 @@ An entry is counted from the descriptor transfer and freed in its retirement cyc
 cycle     step of the tracker loop
 ========  ===================================================
 0         descriptor transfer, entry counted
-16        retirement (see `Flow of a cell`_)
-16        count lowered, ``desc_ready`` computed from it
-17        ``desc_ready`` high, a new transfer takes the entry
+17        retirement (see `Flow of a cell`_)
+17        count lowered, ``desc_ready`` computed from it
+18        ``desc_ready`` high, a new transfer takes the entry
 ========  ===================================================
 
-The loop is 17 cycles without contention, so 17 entries sustain one descriptor a cycle and 16 give 16/17 = 941 milli at best.
+The loop is 18 cycles without contention, so 18 entries sustain one descriptor a cycle and 16 give 16/18 = 889 milli at best.
 Each register added to the loop costs one entry.
 Copies of the RTL with other depths were run through the top-level testbench and the head-of-line bench, with these rates in milli.
-The testbench was an earlier version, in which a cell's destination was chosen when it was queued rather than when it was offered.
+The testbench was an earlier version, in which a cell's destination was chosen when it was queued rather than when it was offered, and the crossbar still sent a message in the cycle of its match, so the loop was 17 cycles.
 
 =====  ============  ========================  ===========================  ==================
 depth  ``workload``  ``classes``, both phases  ``contention``, permutation  head-of-line bench
@@ -178,15 +179,16 @@ depth  ``workload``  ``classes``, both phases  ``contention``, permutation  head
 16     940           940                       940                          853
 =====  ============  ========================  ===========================  ==================
 
-We keep ``TRACKER_DEPTH`` = 20.
-Traffic without contention needs 17, the head-of-line bench needs 19, and the burst pattern needs 20, which leaves three entries over the loop for answers that contention delays.
-With the request plane's second message a cycle (see `Crossbar queues`_), the burst pattern of the ``contention`` run holds 1000 at depth 20 and runs at 928 milli at 19 and 904 at 17, so it sets the floor at 20.
+We keep ``TRACKER_DEPTH`` = 21.
+With the one-cycle crossbar, traffic without contention needed 17, the head-of-line bench 19, and the burst pattern of the ``contention`` run 20, three entries over the loop for answers that contention delays.
+The registered match (see `Crossbar queues`_) adds one cycle to the loop and one entry to each of these.
+The burst pattern then holds 1000 at depth 21 and 22 and runs at 928 milli at 20, so it sets the floor at 21.
 
 Crossbar queues
 ~~~~~~~~~~~~~~~
 
-Each credit loop of the request and credit planes is 4 cycles, and every queue on them is 6 deep, two more than its loop (see `Crossbar credit loops`_).
-The two spare slots cover a grant lost to arbitration.
+The source credit loop of the request and credit planes is 4 cycles and the destination input queue loop 5, and every queue on them is 6 deep (see `Crossbar credit loops`_).
+The spare slots cover a grant lost to arbitration.
 Answers are never held, because the tracker entry that takes an answer always exists.
 Credits drain regardless of the other planes, and requests depend only on answers, so no cycle of waits can form.
 
@@ -200,7 +202,7 @@ A source may send two messages in one cycle, to two different destinations, and 
 
 #. Every destination with a credit grants one of the sources that hold a message for it, round robin from the source after the one it last matched in this round. Every source that got grants accepts the first one in round-robin order from the destination after the one it last accepted. A source with two or more grants also accepts the last one in that order.
 #. Destinations left unmatched grant again, from the same pointers, among the sources that still have room, and those sources accept in the same order as many grants as they have room for.
-#. Every match sends the matched source's oldest message for that destination at the end of the cycle. Only first-round matches move the pointers, and a source moves its pointer to the first grant it accepted, which keeps the first round's fairness, so no waiting source is passed over for ever.
+#. Every match is registered, and the matched source's oldest message for that destination leaves in the next cycle. Only first-round matches move the pointers, and a source moves its pointer to the first grant it accepted, which keeps the first round's fairness, so no waiting source is passed over for ever.
 
 A source that sends two messages in one cycle frees two slots of its buffer, but its credit return to the partition carries one credit a cycle.
 The second credit waits in a counter at the top and goes back in the next cycle in which the source has no other credit to return.
@@ -209,17 +211,28 @@ While that counter is not zero a credit is being returned, so it never holds mor
 The second message a cycle is needed for traffic in which every source sends one message a cycle and sources still meet.
 In the burst pattern of the ``contention`` run, pipelines 0, 1 and 2 meet destination 3 in the first cycle of every six, and destination 3 gets nothing in the next two.
 The two sources that lose send their held reservation beside their new one while destination 3 is idle.
-The run holds 1000 milli with 16 to 18 tracker entries in use on average per pipeline, no source buffer above 3 entries and no request waiting for a crossbar credit.
-The pointers repeat the same order in every meeting, so the same pipeline always waits longest, and its tracker holds 17 entries plus that wait until its input pauses. At a depth of 19 the run falls to 928 milli.
+The run holds 1000 milli.
+The pointers repeat the same order in every meeting, so the same pipeline always waits longest, and its tracker holds the 18 entries of its loop plus that wait until its input pauses. At a depth of 20 the run falls to 928 milli.
 With one message a cycle per source the losing sources never catch up, and the run held 666 milli, whatever the tracker depth up to 32, the buffer depth or the matching.
 Releases whose ingress credits meet at one source pipeline in the same pattern need the second message on the credit plane for the same reason.
 
 With one round, three sources meeting one destination in lock step, with four destinations loaded exactly full, locked into a pattern of 750 milli, although a schedule at 1000 exists. The second round carries that pattern at 1000.
 Two rounds are still not a maximum matching, and a third round does not fit the cycle.
 
+The match and the transfer take one cycle each.
+With both in one cycle the longest crossbar path ran from a buffer's registers through both rounds into the destination registers and the other buffers' compaction, about 55 cells, and routed along the spine it missed the clock by 212 ps.
+The arbiters therefore read a count of entries per destination that each buffer keeps in registers, and they register their match.
+In the next cycle each buffer removes the matched entries and compacts, and the plane moves the oldest entry of each matched source to the destination registers.
+An entry that leaves in this cycle is not offered again, but the next one for the same destination is, so one source can send to one destination in consecutive cycles.
+A destination's credit is counted off when its message leaves, and a grant already discounts the message leaving in its own cycle.
+The source's credit goes back from the match, as before, because the matched entry is gone before a message sent with that credit can arrive.
+Each buffer and the plane keep their own copy of the registered match, so the compaction runs from the buffer's stagger group alone.
+
 The two messages of a source leave its buffer together.
-Each buffer offers every destination the data of its oldest entry for that destination, which follows from the buffer's registers alone, so a match only chooses among the sources, and the buffer closes the gap by moving younger entries down one or two places.
-With both planes at two messages a cycle the top synthesizes to 34,251 cells, and the longest crossbar path in synthesis, into a source buffer's registers, keeps 134 ps of slack at SS with ideal clocks.
+Each buffer offers every destination the data of its oldest entry for that destination, which follows from the buffer's registers alone, and the buffer closes the gap by moving younger entries down one or two places.
+With both planes at two messages a cycle and the registered match, the top synthesizes to 41,904 cells, and the longest crossbar path in synthesis, into a source buffer's registers, keeps 175 ps of slack at SS with ideal clocks.
+Synthesis trades spare time for area, so that figure follows its aim more than the logic. Synthesized against the functional constraints and aimed at 80% of the period, the same RTL keeps 367 ps, where the one-cycle crossbar keeps 193 ps.
+After placement every crossbar path of the top meets the clock, the closest by 111 ps.
 The age-ordered buffer, the second round and the speedup were added after both design reviews, and they had a review of their own (see *Creedite-ADM design review*).
 
 Credit queues
@@ -314,16 +327,18 @@ Request and credit planes have the same two loops.
 =====  ============================================  =============================================
 cycle  source buffer loop                            destination input queue loop
 =====  ============================================  =============================================
-0      partition spends a credit, message sent       destination grant accepted, credit spent
-1      message at the crossbar input                 message at the destination pin
-2      matched and taken from the source buffer      pin register, popped into the view
-3      credit return at the partition pin            credit return at the crossbar
-4      credit counted, spent again                   credit counted, granted again
+0      partition spends a credit, message sent       destination grant accepted, match registered
+1      message at the crossbar input                 message leaves the source buffer, credit spent
+2      matched, credit returned from the match       message at the destination pin
+3      credit return at the partition pin            pin register, popped into the view
+4      credit counted, spent again                   credit return at the crossbar
+5                                                    credit counted, granted again
 =====  ============================================  =============================================
 
 Every counter starts at 6 after reset, and every queue is 6 deep.
+A matched entry leaves its buffer in cycle 3 of the source loop, and a message sent with the returned credit arrives in cycle 5 at the earliest, so the buffer never holds more than 6.
 In the request plane the credit of a second message sent in the same cycle returns one cycle later, or later still while the source sends a message in every cycle.
-In the burst pattern the source loop then holds at most 3 messages in the buffer and 2 credits at the top, within the 6 credits.
+With the one-cycle crossbar the burst pattern held at most 3 messages in the buffer and 2 credits at the top, within the 6 credits.
 The answer plane has two register stages and no credits.
 
 Pool sum

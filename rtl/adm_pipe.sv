@@ -1,6 +1,6 @@
 // Admission partition of one pipeline.
 module adm_pipe #(
-  parameter int TRACKER_DEPTH = 20
+  parameter int TRACKER_DEPTH = 21
 ) (
   input  logic        clk_g0,
   input  logic        clk_g1,

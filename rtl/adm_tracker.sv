@@ -1,6 +1,6 @@
 // Reservation tracker with in-order retirement into the verdict port.
 module adm_tracker #(
-  parameter int TRACKER_DEPTH = 20
+  parameter int TRACKER_DEPTH = 21
 ) (
   input  logic        clk,
   input  logic        clk_payload,      // clock of the entry payload registers
@@ -351,11 +351,18 @@ module adm_tracker #(
   // CHECKS
   // Checked only after a reset has been seen, so that a start state from before any reset does not trip them.
   /* verilator lint_off PROCASSINIT */
-  logic reset_seen = 1'b0;
+  logic       reset_seen       = 1'b0;
+  logic [3:0] reset_low_cycles = 4'd0;
   /* verilator lint_on PROCASSINIT */
 
+  // A reset counts once it has been low for the minimum length, 8 cycles (Creedite-ADM interface, Reset), so that
+  // a low value in the reset pipeline's random start state does not arm the checks.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (rst_n !== 1'b0)
+      reset_low_cycles <= 4'd0;
+    else if (reset_low_cycles != 4'd8)
+      reset_low_cycles <= reset_low_cycles + 4'd1;
+    if (rst_n === 1'b0 && reset_low_cycles >= 4'd7)
       reset_seen <= 1'b1;
   end
 

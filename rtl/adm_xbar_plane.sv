@@ -1,4 +1,4 @@
-// One credit-based plane of the exchange crossbar, matching sources and destinations in two rounds each cycle.
+// One credit-based plane of the exchange crossbar, matching in one cycle and sending the matched messages in the next.
 module adm_xbar_plane #(
   parameter int WIDTH          = 24,
   parameter bit SOURCE_TAG     = 1'b1,
@@ -22,7 +22,8 @@ module adm_xbar_plane #(
   localparam logic [2:0] QUEUE_DEPTH = 3'd6;
 
   logic [7:0]       want [8];            // [source][destination]
-  logic [7:0]       take [8];            // [source] destinations served
+  logic [7:0]       take [8];            // [source] destinations matched
+  logic [7:0]       leaving [8];         // [source] destinations matched in the last cycle, served now
   logic [8*WIDTH-1:0] dest_data [8];    // [source] oldest entry for each destination
   logic [7:0]       grant_first [8];     // [destination] one-hot source
   logic [7:0]       granted_first [8];   // [source] destinations granting it
@@ -35,14 +36,15 @@ module adm_xbar_plane #(
   logic [7:0]       granted_second [8];
   logic [7:0]       accept_second [8];
   logic [7:0]       accept_second_extra [8];
-  logic [7:0]       match [8];           // [destination] one-hot source
-  logic [7:0]       match_any;
-  logic [2:0]       match_source [8];
-  logic [WIDTH-1:0] match_data [8];
+  logic [7:0]       match_first [8];     // [destination] one-hot source, first round
+  logic [7:0]       served [8];          // [destination] one-hot source, matched in the last cycle
+  logic [7:0]       served_any;
+  logic [WIDTH-1:0] served_data [8];
   logic [2:0]       grant_pointer [8];
   logic [2:0]       accept_pointer [8];
   logic [2:0]       credit_count [8];
-  logic [1:0]       sent [8];            // messages leaving each source this cycle
+  logic [7:0]       credit_free;         // destination keeps a credit after the message served now
+  logic [7:0]       sent_one;            // source matched at least once this cycle
 
   for (genvar s = 0; s < 8; s++) begin : g_source
     adm_xbar_buffer #(
@@ -103,6 +105,20 @@ module adm_xbar_plane #(
     return index;
   endfunction
 
+  // MATCH OF THE LAST CYCLE
+  // Each buffer registers its own copy, to remove the entries. This one selects their data.
+  always_ff @(posedge clk_arbiter) begin
+    if (!rst_arbiter_n) begin
+      for (int s = 0; s < 8; s++) begin
+        leaving[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        leaving[s] <= take[s];
+      end
+    end
+  end
+
   // FIRST ROUND
   // Every destination with a credit grants one source. Every source accepts one of its grants, and with
   // speedup a second one.
@@ -112,7 +128,7 @@ module adm_xbar_plane #(
       for (int s = 0; s < 8; s++) begin
         requests[s] = want[s][d];
       end
-      grant_first[d] = (credit_count[d] != 3'd0) ? pick_next(requests, grant_pointer[d]) : 8'd0;
+      grant_first[d] = credit_free[d] ? pick_next(requests, grant_pointer[d]) : 8'd0;
     end
     for (int s = 0; s < 8; s++) begin
       for (int d = 0; d < 8; d++) begin
@@ -144,7 +160,7 @@ module adm_xbar_plane #(
       for (int s = 0; s < 8; s++) begin
         requests[s] = want[s][d] && !source_full[s];
       end
-      grant_second[d] = (credit_count[d] != 3'd0 && !destination_matched[d]) ? pick_next(requests, grant_pointer[d]) : 8'd0;
+      grant_second[d] = (credit_free[d] && !destination_matched[d]) ? pick_next(requests, grant_pointer[d]) : 8'd0;
     end
     for (int s = 0; s < 8; s++) begin
       for (int d = 0; d < 8; d++) begin
@@ -157,27 +173,40 @@ module adm_xbar_plane #(
         accept_second_extra[s] = 8'd0;
       end
       take[s] = accept_first[s] | accept_first_extra[s] | accept_second[s] | accept_second_extra[s];
-      sent[s] = 2'(take[s] != 8'd0) + 2'((take[s] & (take[s] - 8'd1)) != 8'd0);
+      // Counted from the grants rather than from take, which comes two levels later
+      sent_one[s] = source_granted[s] || granted_second[s] != 8'd0;
     end
   end
 
-  // MATCHED DATA
+  // FIRST-ROUND MATCHES
   always_comb begin
     for (int d = 0; d < 8; d++) begin
       for (int s = 0; s < 8; s++) begin
-        match[d][s] = take[s][d];
+        match_first[d][s] = accept_first[s][d] | accept_first_extra[s][d];
       end
-      match_any[d] = match[d] != 8'd0;
-      match_source[d] = encode(match[d]);
-      match_data[d] = '0;
+    end
+  end
+
+  // SERVED DATA
+  // Each destination's source is known from a register, so only the data selection is left for this cycle.
+  always_comb begin
+    for (int d = 0; d < 8; d++) begin
       for (int s = 0; s < 8; s++) begin
-        match_data[d] = match_data[d] | (take[s][d] ? dest_data[s][WIDTH*d +: WIDTH] : '0);
+        served[d][s] = leaving[s][d];
+      end
+      served_any[d] = served[d] != 8'd0;
+      credit_free[d] = credit_count[d] > 3'(served_any[d]);
+      served_data[d] = '0;
+      for (int s = 0; s < 8; s++) begin
+        served_data[d] = served_data[d] | (leaving[s][d] ? dest_data[s][WIDTH*d +: WIDTH] : '0);
       end
     end
   end
 
   // POINTERS AND CREDITS
   // Only first-round matches move the pointers, and a source moves past the first grant that it accepted.
+  // A destination's credit is counted off when its message is served, a cycle after the match, so the
+  // grants above also discount the message served in their own cycle.
   always_ff @(posedge clk_arbiter) begin
     if (!rst_arbiter_n) begin
       for (int d = 0; d < 8; d++) begin
@@ -189,16 +218,16 @@ module adm_xbar_plane #(
     end else begin
       for (int d = 0; d < 8; d++) begin
         if (destination_matched[d]) begin
-          grant_pointer[d] <= match_source[d];
+          grant_pointer[d] <= encode(match_first[d]);
         end
-        credit_count[d] <= credit_count[d] - 3'(match_any[d]) + 3'(dst_credit[d]);
+        credit_count[d] <= credit_count[d] - 3'(served_any[d]) + 3'(dst_credit[d]);
       end
       for (int s = 0; s < 8; s++) begin
         if (source_granted[s]) begin
           accept_pointer[s] <= encode(accept_first[s]);
         end
       end
-      dst_valid <= match_any;
+      dst_valid <= served_any;
     end
   end
 
@@ -207,6 +236,17 @@ module adm_xbar_plane #(
   // here. It is returned in the next cycle in which the source has no other credit to return.
   if (SOURCE_SPEEDUP > 1) begin : g_credit_owed
     logic [2:0] credit_owed [8];
+    logic [7:0] sent_two;                // source matched twice this cycle
+
+    // A source takes two grants in a round when it has two or more, and one more in the second round
+    // when it had a single grant in the first.
+    always_comb begin
+      for (int s = 0; s < 8; s++) begin
+        sent_two[s] = source_full[s]
+                      || (source_granted[s] && granted_second[s] != 8'd0)
+                      || (!source_granted[s] && (granted_second[s] & (granted_second[s] - 8'd1)) != 8'd0);
+      end
+    end
 
     always_ff @(posedge clk_arbiter) begin
       if (!rst_arbiter_n) begin
@@ -216,23 +256,32 @@ module adm_xbar_plane #(
         src_credit <= '0;
       end else begin
         for (int s = 0; s < 8; s++) begin
-          logic [2:0] due;
-          due = credit_owed[s] + 3'(sent[s]);
-          src_credit[s] <= due != 3'd0;
-          credit_owed[s] <= due - 3'(due != 3'd0);
+          src_credit[s] <= sent_one[s] || credit_owed[s] != 3'd0;
+          if (sent_two[s]) begin
+            credit_owed[s] <= credit_owed[s] + 3'd1;
+          end else if (!sent_one[s] && credit_owed[s] != 3'd0) begin
+            credit_owed[s] <= credit_owed[s] - 3'd1;
+          end
         end
       end
     end
 
     // A source holds six credits, so no more than five can be owed. Checked as in the source buffer.
     /* verilator lint_off PROCASSINIT */
-    logic reset_seen = 1'b0;
+    logic       reset_seen       = 1'b0;
+    logic [3:0] reset_low_cycles = 4'd0;
     /* verilator lint_on PROCASSINIT */
 
+    // A reset counts once it has been low for the minimum length, 8 cycles (Creedite-ADM interface, Reset), so that
+    // a low value in the reset pipeline's random start state does not arm the checks.
     always_ff @(posedge clk_arbiter) begin
+      if (rst_arbiter_n !== 1'b0)
+        reset_low_cycles <= 4'd0;
+      else if (reset_low_cycles != 4'd8)
+        reset_low_cycles <= reset_low_cycles + 4'd1;
       if (test_mode !== 1'b0)
         reset_seen <= 1'b0;
-      else if (!rst_arbiter_n)
+      else if (rst_arbiter_n === 1'b0 && reset_low_cycles >= 4'd7)
         reset_seen <= 1'b1;
     end
 
@@ -249,7 +298,7 @@ module adm_xbar_plane #(
         src_credit <= '0;
       end else begin
         for (int s = 0; s < 8; s++) begin
-          src_credit[s] <= sent[s] != 2'd0;
+          src_credit[s] <= sent_one[s];
         end
       end
     end
@@ -257,14 +306,14 @@ module adm_xbar_plane #(
 
   always_ff @(posedge clk_arbiter) begin
     for (int d = 0; d < 8; d++) begin
-      dst_data[WIDTH*d +: WIDTH] <= match_data[d];
+      dst_data[WIDTH*d +: WIDTH] <= served_data[d];
     end
   end
 
   if (SOURCE_TAG) begin : g_source_tag
     always_ff @(posedge clk_arbiter) begin
       for (int d = 0; d < 8; d++) begin
-        dst_src[3*d +: 3] <= match_source[d];
+        dst_src[3*d +: 3] <= encode(served[d]);
       end
     end
   end else begin : g_no_source_tag

@@ -225,7 +225,7 @@ module tb_plane #(
     run(200);
     $display("T1 one-to-one: %0d messages in 200 cycles, latency min %0d max %0d", per_dest_received[5] - count_start, min_latency, max_latency);
     if (per_dest_received[5] - count_start != 200) begin $display("ERROR one-to-one rate"); errors++; end
-    if (min_latency != 3 || max_latency != 3) begin $display("ERROR one-to-one latency"); errors++; end
+    if (min_latency != 4 || max_latency != 4) begin $display("ERROR one-to-one latency"); errors++; end
     drain();
 
     // 2: all sources to one destination, round-robin fairness
