@@ -9,7 +9,7 @@ PNR_CORES ?= 4
 
 # Placement and repair depend on the thread count, so the top's is fixed at
 # the count its layout was made with.
-PNR_CORES_adm_pipe ?= $(PNR_CORES)
+PNR_CORES_adm_pipe ?= 8
 PNR_CORES_adm_top  ?= 8
 
 include $(ADM_ROOT)/tools/pnr.mk
@@ -161,12 +161,14 @@ $$($(1)_DIR)/route/route.def: $$($(1)_STAMPS)/route_report.hash $$($(1)_RESULTS)
 	$$(call orfs,$(2),run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_stage.tcl RUN_LOG_NAME_STEM=report_route \
 	  REPORT_STAGE=5_2_route REPORT_DIR=$$($(1)_DIR)/route REPORT_NAME=route)
 
-# Fillers, the final database and the merged GDS, named as sign-off reads them
+# Fillers, the final database and the merged GDS, named as sign-off reads them.
+# The memories' cells, which the merge leaves empty, get their LEF pin shapes.
 $$($(1)_DIR)/final/$(2).gds: $$($(1)_STAMPS)/final.hash $$($(1)_RESULTS)/5_2_route.odb
 	$$(call orfs,$(2),$(STEPS_final))
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.def $$(@D)/$(2).def
-	cp $$($(1)_RESULTS)/6_1_merged.gds $$@
+	$$(if $$(MEMORY_PIN_LEFS_$(2)),$(PYTHON_EXE) $(FLOW_SCRIPTS)/memory_pins_gds.py \
+	  $$($(1)_RESULTS)/6_1_merged.gds $$@ $$(MEMORY_PIN_LEFS_$(2)),cp $$($(1)_RESULTS)/6_1_merged.gds $$@)
 
 # An error leaves the window open, so the session is given a time limit.
 $$($(1)_DIR)/layout.png: $$($(1)_DIR)/placed.def $(FLOW_SCRIPTS)/picture.tcl
@@ -187,7 +189,13 @@ endef
 
 # PARTITION
 
-$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl,cts_pipe.tcl))
+# The memories hold no layout in the kit: their pins go into the partition's GDS
+# (flow/scripts/memory_pins_gds.py), which the top's GDS takes in.
+MEMORY_NAMES = fakeregfile_32x46 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32
+MEMORY_PIN_LEFS_adm_pipe = $(foreach name,$(MEMORY_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
+PYTHON_EXE ?= python3
+
+$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl,cts_pipe.tcl,,$(FLOW_SCRIPTS)/memory_pins_gds.py))
 
 # Views of the routed partition for the top, from its final database and
 # parasitics, in a flow variant of their own. Each corner is written in a

@@ -1,6 +1,9 @@
 include = "signoff/adm_top.limits.toml"
 design = "designs/adm_top.json"
 
+# The constraint audit of the top times every port and pin pair, and takes over an hour at 80,000 cells.
+patience = 3
+
 [files]
 synth = "build/syn/adm_top/synth.v"
 def = "build/pnr/adm_top/final/adm_top.def"
