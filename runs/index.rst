@@ -128,3 +128,23 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - on reserved capacity only
      - 0 (router's check)
      - 8,086
+   * - ``pipe_signoff_04``
+     - adm_pipe
+     - a7a6ab1
+     - whole sign-off (FAIL: gate-level classes run at seed 2)
+     - +3.9 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 5 tracks of reserved capacity, no edge short
+     - 0 on the windows drawn (sign-off's drc and routing)
+     - 6,585
+   * - ``top_signoff_01``
+     - adm_top
+     - a7a6ab1
+     - detailed route, GDS, sign-off without coverage and mutants (FAIL)
+     - +9.0, +6.3 in func and -68.7 in shift (sign-off)
+     - 0 (flow)
+     - +8.5, +7.9 (sign-off)
+     - 206 tracks of reserved capacity, no edge short
+     - 0 (router's check), 268 deck markers in memory cells
+     - 7,442

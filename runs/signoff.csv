@@ -1,26 +1,26 @@
 name,figure,value
-adm_pipe,bench_bank_stress_milli,508
-adm_pipe,bench_desc_ready_low_cycles,1448
+adm_pipe,bench_bank_stress_milli,425
+adm_pipe,bench_desc_ready_low_cycles,1427
 adm_pipe,bench_peak_end_ns,1091
 adm_pipe,bench_peak_start_ns,841
 adm_pipe,bench_permutation_milli,1000
 adm_pipe,bench_permutation_with_writes_milli,1000
-adm_pipe,bench_pool_overrun_units,2902
-adm_pipe,bench_release_ready_low_cycles,572
+adm_pipe,bench_pool_overrun_units,2769
+adm_pipe,bench_release_ready_low_cycles,590
 adm_pipe,bench_single_class_milli,1000
 adm_pipe,bench_three_to_one_burst_milli,1000
 adm_pipe,bench_three_to_one_milli,1000
 adm_pipe,bench_throughput_milli,1000
 adm_pipe,bench_uniform_milli,1000
-adm_pipe,cell_area_um2,6549.69
-adm_pipe,core_area_um2,13714.1
-adm_pipe,die_area_um2,13714.1
+adm_pipe,cell_area_um2,6584.66
+adm_pipe,core_area_um2,13778.4
+adm_pipe,die_area_um2,13778.4
 adm_pipe,excepted_endpoints,0
 adm_pipe,exceptions,3
-adm_pipe,hold_slack_ns,0.003847
+adm_pipe,hold_slack_ns,0.001746
 adm_pipe,period_ns,1.25
-adm_pipe,power_mw,65.6153
-adm_pipe,setup_slack_ns,0.001453
-adm_pipe,synth_cells,35869
-adm_pipe,timed_endpoints,57436
-adm_pipe,wire_length_um,301522
+adm_pipe,power_mw,65.6467
+adm_pipe,setup_slack_ns,0.003945
+adm_pipe,synth_cells,35886
+adm_pipe,timed_endpoints,57791
+adm_pipe,wire_length_um,299098

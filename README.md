@@ -15,42 +15,43 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`, 
 
 ## Status
 
-The design is not signed off. The partition passes the sign-off command as a whole (SIGNOFF PASS, run
-`pipe_signoff_03`), and the top is routed to a GDS but misses setup by 210 ps at SS, on the exchange crossbar's
-matching paths. The figures below come from the RTL of commit `c746436` and the flow of commit `e81528c`, in the
-runs named in the last column.
+The design is not signed off. The figures below come from the RTL of commit `a7a6ab1` and the flow of commit
+`62eff48`, in the runs named in the last column. The partition's whole sign-off run fails only on one gate-level
+run (`pipe_signoff_04`). The top, with the crossbar's match now registered, meets setup in `func` and `capture`
+and hold everywhere at sign-off, and fails on shift-mode port paths, DRC markers inside the memories' cells,
+gate-level runs and the levels check (`top_signoff_01`).
 
 RTL freeze is declared at commit `c746436`. Later RTL changes need a reason from a report, a review or a failing
-test, and the commit that makes one names it.
+test, and the commit that makes one names it. Commit `a7a6ab1` is one: the top's setup miss of 210 ps on the
+crossbar (`top_route_01`) and spurious check failures in the top's gate-level runs.
 
 Closed:
 
-- specification, design review of the plan and of the later crossbar change, Murphi models of the reservation
+- specification, design review of the plan and of the later crossbar changes, Murphi models of the reservation
   protocol and the counter engine (`make model`);
-- RTL of both levels; all twelve testbench runs pass at both levels, with 100 % of lines and branches covered, and
-  the mutants drawn in the partition's modules are caught (29 of 30, 19 of 20 in control logic);
-- partition: routed, filled GDS, SIGNOFF PASS in all three modes at SS and FF, IR drop 0.255 % at the workload's
-  power;
-- top: scan stitched, clock tree balanced to the partitions' insertion delay, routed with no DRC marker, GDS merged
-  with the partition's.
+- RTL of both levels; all twelve testbench runs pass at both levels, with 100 % of lines and branches covered at
+  both levels (`pipe_signoff_04` and the top's coverage run on the same RTL); the mutants are caught at both levels (partition 29 of 30 and 19 of 20 in
+  `pipe_signoff_04`, top 26 of 30 and 19 of 20 on RTL `a7a6ab1`);
+- partition: routed, filled GDS; every check of the sign-off command but the gate-level runs passes in all three
+  modes at SS and FF, IR drop included;
+- top: scan stitched, clock tree balanced to the partitions' insertion delay, routed with no router DRC marker,
+  GDS merged with the partition's; setup in `func` and `capture` and hold in every mode pass at sign-off; the
+  constraint audit (clocks, sdc, constrained, exceptions) passes.
 
 Open (each in `signoff/pending`):
 
-- top setup: -210.2 ps at SS in `func` and `capture` on the crossbar's matching paths, whose logic depth exceeds
-  the period since the request and credit planes send two messages a source a cycle (the burst pattern of the
-  contention run needs it); a trial with the match registered placed the top at +72.3 ps and needs
-  `TRACKER_DEPTH` 21, with the partition rebuilt and signed off again (`runs/top_route_01.rst`);
-- top setup in `shift` on functional ports (-94.3 ps) and hold on port paths (-5.3 ps at TT and FF);
-- top IR drop at sign-off's power, 5.19 % and 5.75 % against 2.0 %, in which each partition counts its
-  memories' Liberty power on top of the specification's figures; the project's check at 1.25 times peak power,
-  with the specification's memory figures, reads 1.62 % and 1.70 %;
-- top SLVT share 36.5 % against 28 %, from the repair of the same crossbar paths;
-- top gate-level runs: a check of the partition's RTL (the tracker's answer check) fires 2 ns into every run of the
-  top's gate-level job, before any reset, where the partitions are simulated as RTL from random start states; the
-  partition's own gate-level job passes;
-- the top's whole sign-off run had not reported drc, mutants, clocks and the constraint checks when these figures
-  were taken (see `signoff/pending`); the top's mutant draw caught 20 of 30 in an earlier run, and the tests added
-  since cover every survivor that shows at the ports but one;
+- top setup in `shift` at SS, -68.7 ps on 40 functional input ports timed into the shift clocks, which the flow's
+  constraints keep apart from the core clock, so the flow doesn't repair them;
+- top DRC: 268 markers (M4.S.2, M4.W.5) at the kit's memory pin rectangles, which the partition's GDS now carries
+  in the memories' otherwise empty cells;
+- gate-level runs: the `classes` run's uniform phase reads 995 milli against 1000 at seeds 2 and 6 (in RTL as
+  well, and at 22 and 23 tracker entries), and in the top's final netlist a partition's configuration check fires during
+  the scan shift of the `test_mode` run;
+- top IR drop at sign-off: 5.19 % and 5.75 % on the earlier layout, where each partition counts its memories'
+  Liberty power on top of the specification's figures; not measured on this layout, since the partition's run had
+  not passed and no partition power was counted;
+- flat timing across the hierarchy and the top's SLVT share, measured on the earlier layouts only; the four group
+  clocks of a partition arrive through the top's gates at different times, which costs hold inside the partition;
 - instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
   bank's lookups) open (`doc/design_review.rst`).
 
@@ -58,20 +59,20 @@ Open (each in `signoff/pending`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV, partition | 800 MHz | SIGNOFF PASS: setup +1.5 ps (func, capture), +18.7 ps (shift), hold +3.8 ps at FF | `pipe_signoff_03` |
-| core clock at SS with OCV, top | 800 MHz | routed, setup -210.2 ps on the crossbar's matching paths (2,812 endpoints), hold -5.3 ps on 16 through-bus inputs at FF | `top_route_01` |
-| sustained rate per pipeline | 1000 milli | 1000 in every bench run, the contention burst included | `pipe_signoff_03` |
-| scan chains per level, balance | 16 and 8, within 10 % | 16 chains of 447 to 526 flops, 8 of 561 to 631, both within 10 % | own checks on the final netlists |
-| scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.7 % with the top | own checks on the final netlists |
-| SLVT share of instances | at most 28 % | 12.0 % partition, 36.5 % top | own checks on the final databases |
-| hold buffers | under 10 % of cell area | 4.0 % partition, 2.8 % top | own checks on the final databases |
+| core clock at SS with OCV, partition | 800 MHz | setup +3.9 ps, hold +1.7 ps at sign-off, all modes | `pipe_signoff_04` |
+| core clock at SS with OCV, top | 800 MHz | setup +6.3 ps in func and capture, -68.7 ps in shift (40 port endpoints), hold +7.9 ps | `top_signoff_01` |
+| sustained rate per pipeline | 1000 milli | 1000 in every bench run at the bench's seed; 995 in the uniform phase at seeds 2 and 6 | `pipe_signoff_04` |
+| scan chains per level, balance | 16 and 8, within 10 % | 16 chains of 447 to 526 flops, 8 of 561 to 631, both within 10 % | own checks on the earlier final netlists |
+| scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.7 % with the top | own checks on the earlier final netlists |
+| SLVT share of instances | at most 28 % | 12.2 % partition, 7.8 % top (flow's reports) | `pipe_signoff_04`, `top_signoff_01` |
+| hold buffers | under 10 % of cell area | 3.9 % partition (flow's report) | `pipe_signoff_04` |
 | partition utilization | 54 % | 53.9 % at the floorplan, 63.2 % final | own checks |
-| outline | about 4:3 | 426.4 x 326.2 um (0.765) | `place_03` |
-| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | 0.171 % / 0.051 % partition, 1.698 % / 1.573 % top | own checks on `pipe_signoff_03` and the top's sign-off run |
-| static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | 0.255 % partition; top 5.19 % (VDD) and 5.75 % (VSS), see `signoff/pending` | `pipe_signoff_03` |
-| coverage | 90 % of lines and branches | 100 % at both levels | `pipe_signoff_03` |
-| instances | 25,000 partition, 15,000 top (estimates) | 42,889 and 66,589 placed logic cells | own checks |
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top SIGNOFF FAIL on slack, IR drop and gate-level runs; drc, mutants and clocks not yet reported | `pipe_signoff_03`, `top_route_01` |
+| outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_signoff_01` |
+| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | 0.171 % / 0.051 % partition, 1.698 % / 1.573 % top | own checks on the earlier layouts |
+| static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition passes; top 5.19 % (VDD) and 5.75 % (VSS) on the earlier layout | `pipe_signoff_04`, `top_route_01` |
+| coverage | 90 % of lines and branches | 100 % at both levels | `pipe_signoff_04`, top coverage run on RTL `a7a6ab1` |
+| instances | 25,000 partition, 15,000 top (estimates) | 44,803 partition and 75,573 top, routed | `pipe_signoff_04`, `top_signoff_01` |
+| sign-off | SIGNOFF PASS at both levels | partition FAIL on one gate-level run; top FAIL on shift slack, DRC, gate-level runs and levels | `pipe_signoff_04`, `top_signoff_01` |
 
 ## Building
 
