@@ -50,8 +50,8 @@ Open (each in `signoff/pending`):
 - top IR drop at sign-off: 5.19 % and 5.75 % on the earlier layout, where each partition counts its memories'
   Liberty power on top of the specification's figures; not measured on this layout, since the partition's run had
   not passed and no partition power was counted;
-- flat timing across the hierarchy and the top's SLVT share, measured on the earlier layouts only; the four group
-  clocks of a partition arrive through the top's gates at different times, which costs hold inside the partition;
+- flat timing across the hierarchy: the four group clocks of a partition arrive through the top's gates at
+  different times, which costs hold inside the partition;
 - instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
   bank's lookups) open (`doc/design_review.rst`).
 
@@ -62,16 +62,16 @@ Open (each in `signoff/pending`):
 | core clock at SS with OCV, partition | 800 MHz | setup +3.9 ps, hold +1.7 ps at sign-off, all modes | `pipe_signoff_04` |
 | core clock at SS with OCV, top | 800 MHz | setup +6.3 ps in func and capture, -68.7 ps in shift (40 port endpoints), hold +7.9 ps | `top_signoff_01` |
 | sustained rate per pipeline | 1000 milli | 1000 in every bench run at the bench's seed; 995 in the uniform phase at seeds 2 and 6 | `pipe_signoff_04` |
-| scan chains per level, balance | 16 and 8, within 10 % | 16 chains of 447 to 526 flops, 8 of 561 to 631, both within 10 % | own checks on the earlier final netlists |
-| scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.7 % with the top | own checks on the earlier final netlists |
-| SLVT share of instances | at most 28 % | 12.2 % partition, 7.8 % top (flow's reports) | `pipe_signoff_04`, `top_signoff_01` |
-| hold buffers | under 10 % of cell area | 3.9 % partition (flow's report) | `pipe_signoff_04` |
-| partition utilization | 54 % | 53.9 % at the floorplan, 63.2 % final | own checks |
+| scan chains per level, balance | 16 and 8, within 10 % | 16 chains of 457 to 528 flops per partition, 8 at the top, each level within 10 %; shift simulation through all 136 chains passes | own checks on the final netlists of `pipe_signoff_04` and `top_signoff_01` |
+| scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.6 % with the top | own checks, same runs |
+| SLVT share of instances | at most 28 % | 13.6 % partition, 7.8 % top | own checks, same runs |
+| hold buffers | under 10 % of cell area | 3.3 % partition, 3.8 % top | own checks, same runs |
+| partition utilization | 54 % | 53.9 % at the floorplan, 63.1 % final | own checks, same runs |
 | outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_signoff_01` |
-| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | 0.171 % / 0.051 % partition, 1.698 % / 1.573 % top | own checks on the earlier layouts |
+| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 1.671 % func, 0.671 % shift (worse rail) | own checks, same runs |
 | static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition passes; top 5.19 % (VDD) and 5.75 % (VSS) on the earlier layout | `pipe_signoff_04`, `top_route_01` |
 | coverage | 90 % of lines and branches | 100 % at both levels | `pipe_signoff_04`, top coverage run on RTL `a7a6ab1` |
-| instances | 25,000 partition, 15,000 top (estimates) | 44,803 partition and 75,573 top, routed | `pipe_signoff_04`, `top_signoff_01` |
+| instances | 25,000 partition, 15,000 top (estimates) | 42,436 and 63,386 placed logic cells | own checks, same runs |
 | sign-off | SIGNOFF PASS at both levels | partition FAIL on one gate-level run; top FAIL on shift slack, DRC, gate-level runs and levels | `pipe_signoff_04`, `top_signoff_01` |
 
 ## Building
