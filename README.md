@@ -50,8 +50,9 @@ Open (each in `signoff/pending`):
 - top IR drop at sign-off: 5.19 % and 5.75 % on the earlier layout, where each partition counts its memories'
   Liberty power on top of the specification's figures; not measured on this layout, since the partition's run had
   not passed and no partition power was counted;
-- flat timing across the hierarchy: the four group clocks of a partition arrive through the top's gates at
-  different times, which costs hold inside the partition;
+- flat timing across the hierarchy: setup -4.7 ps at SS inside a partition in `func` and `capture` and -69.5 ps in
+  `shift` on the port paths above; hold passes (+7.3 ps at FF); the four group clocks of a partition arrive through
+  the top's gates at different times, which costs time on paths between groups;
 - instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
   bank's lookups) open (`doc/design_review.rst`).
 
