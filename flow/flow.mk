@@ -169,7 +169,7 @@ $$($(1)_DIR)/route/route.def: $$($(1)_STAMPS)/route_report.hash $$($(1)_RESULTS)
 # Fillers, the final database and the merged GDS, named as sign-off reads them.
 # The memories' cells, which the merge leaves empty, get their LEF pin shapes.
 $$($(1)_DIR)/final/$(2).gds: $$($(1)_STAMPS)/final.hash $$($(1)_RESULTS)/5_2_route.odb
-	$$(call orfs,$(2),$(STEPS_final))
+	$$(call orfs,$(2),$(STEPS_final) $$(FINAL_ARGS_$(2)))
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.def $$(@D)/$(2).def
 	$$(if $$(MEMORY_PIN_LEFS_$(2)),$(PYTHON_EXE) $(FLOW_SCRIPTS)/memory_pins_gds.py \
@@ -246,8 +246,13 @@ PIPE_VIEW_FILES = $(PIPE_VIEWS)/adm_pipe.lef $(PIPE_VIEWS)/adm_pipe_slow.lib $(P
 TOP_HOOKS = $(ADM_ROOT)/tools/global_place_top.tcl $(FLOW_SCRIPTS)/global_route_top.tcl \
   $(ADM_ROOT)/tools/route_repair_top.tcl $(FLOW_SCRIPTS)/vt_top.tcl
 
+# The routed top gets hold on its inputs against the flat reference ahead of the fillers. The hook is set
+# here and stamped with the final stage, so that a change to it reruns that stage alone.
+TOP_PORT_HOLD = $(ADM_ROOT)/tools/port_hold_top.tcl $(FLOW_SCRIPTS)/port_hold_reference.tcl
+FINAL_ARGS_adm_top = PRE_FILLCELL_TCL=$(ADM_ROOT)/tools/port_hold_top.tcl
+
 # The top's GDS takes in the partition's.
-$(eval $(call level_stages,top,adm_top,$(TOP_NETLIST),$(TOP_SDC),$(PIPE_VIEW_FILES) $(TOP_HOOKS),floorplan_top.tcl,pdn_top.tcl,pins_top.tcl,cts_top.tcl,place_top.tcl,$(pipe_DIR)/final/adm_pipe.gds))
+$(eval $(call level_stages,top,adm_top,$(TOP_NETLIST),$(TOP_SDC),$(PIPE_VIEW_FILES) $(TOP_HOOKS),floorplan_top.tcl,pdn_top.tcl,pins_top.tcl,cts_top.tcl,place_top.tcl,$(pipe_DIR)/final/adm_pipe.gds $(TOP_PORT_HOLD)))
 
 $(top_STAMPS)/synth.hash: $(PIPE_VIEWS)/adm_pipe.lef
 
