@@ -1,5 +1,34 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench of the admission arbiter.
+package adm_tb_shift;
+  bit quiet;                            // scan shift has run long enough for every macro to be held
+  int accesses;
+  string first_access;
+endpackage
+
+// The shift power budget counts every memory at its idle power, so a macro that is enabled at a shift edge
+// is an error. The bench sets the window, and the monitor is bound into each memory model.
+module adm_tb_memory_monitor (
+  input logic clock,
+  input logic access
+);
+
+  always @(posedge clock)
+    if (adm_tb_shift::quiet && access !== 1'b0) begin
+      if (adm_tb_shift::accesses == 0)
+        adm_tb_shift::first_access = $sformatf("%m");
+      adm_tb_shift::accesses++;
+    end
+
+endmodule
+
+bind fakeregfile_32x46 adm_tb_memory_monitor u_read_monitor (.clock(rclk), .access(ren_in));
+bind fakeregfile_32x46 adm_tb_memory_monitor u_write_monitor (.clock(wclk), .access(wen_in));
+bind fakeregfile_64x64 adm_tb_memory_monitor u_read_monitor (.clock(rclk), .access(ren_in));
+bind fakeregfile_64x64 adm_tb_memory_monitor u_write_monitor (.clock(wclk), .access(wen_in));
+bind fakeram7_128x64 adm_tb_memory_monitor u_access_monitor (.clock(clk), .access(ce_in));
+bind fakeram7_256x32 adm_tb_memory_monitor u_access_monitor (.clock(clk), .access(ce_in));
+
 module adm_tb;
 
   import adm_ref_model::*;
@@ -8,6 +37,7 @@ module adm_tb;
   localparam int RESET_DELAY = 4;       // pin to registers inside
   localparam int SWEEP_CYCLES = 256;
   localparam int READY_LIMIT = 320;     // cycles after reset by which every link must be ready
+  localparam int SHIFT_SETTLE = 12;     // scan_en cycles before the controller is surely shifting
   localparam int COUNT_LIMIT = 20'hfffff;
   localparam int ROTATE = -1;           // destinations of cells that follow a global pattern
   localparam int MEET_STEADY = -2;
@@ -102,6 +132,7 @@ module adm_tb;
   int release_misses;                   // auto releases that could not follow the source permutation
   int desc_low_cycles;
   int release_low_cycles;
+  int shift_cycles;
 
   bit verdict_held [8];
   int verdict_offered [8];
@@ -270,6 +301,13 @@ module adm_tb;
         end
       end
     end
+
+    // Shift edges come only after a stop window, so macros are judged once scan_en has settled.
+    if (test_mode === 1'b1 && scan_en === 1'b1)
+      shift_cycles++;
+    else
+      shift_cycles = 0;
+    adm_tb_shift::quiet = shift_cycles >= SHIFT_SETTLE;
 
     // through bus, two cycles, judged once reset has acted on the clock controller
     if (test_mode !== 1'b0 || reset_fall < 0 || cycle < reset_fall + RESET_DELAY)
@@ -1687,20 +1725,45 @@ module adm_tb;
     auto_release(0);
     settle();
 
-    tracking = 1'b0;
-    test_mode = 1'b1;
-    for (int k = 0; k < 4; k++) begin
-      scan_en = (k % 2 == 0);
-      for (int n = 0; n < 40; n++) begin
-        scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
-        thru_in = {16{cycle}};
-        @(negedge clk);
+    // Test mode is entered three times with traffic still offered, so that the partitions look up and count
+    // through the shift frames, where every macro must stay idle. The protocol's reset follows each time.
+    adm_tb_shift::accesses = 0;
+    for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        reset_dut(RESET_CYCLES);
+        wait_ready();
+        open_ingress(8191, COUNT_LIMIT, 0, 1'b0, 7);
+        for (int p = 0; p < 8; p++)
+          pool_size(p, 1, COUNT_LIMIT);
+        settle();
       end
+      for (int c = 0; c < 200; c++)
+        for (int p = 0; p < 8; p++) begin
+          int port;
+          port = $urandom_range(0, 15);
+          send_cell(p, $urandom_range(0, 7), $urandom_range(0, 15), $urandom_range(0, 15), port, spread_pg(port),
+                    $urandom_range(1, 64));
+        end
+      clocks(20);
+      tracking = 1'b0;
+      test_mode = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        scan_en = (k % 2 == 0);
+        for (int n = 0; n < (scan_en ? 160 : 40); n++) begin
+          scan_in = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+          thru_in = {16{cycle}};
+          @(negedge clk);
+        end
+      end
+      if (round == 2)
+        scan_enable_changes();
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      scan_in = '0;
     end
-    scan_enable_changes();
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    scan_in = '0;
+    if (adm_tb_shift::accesses != 0)
+      bench_fail($sformatf("%0d memory accesses at shift edges, the first in %s", adm_tb_shift::accesses,
+                           adm_tb_shift::first_access));
     model.reset();
     reset_dut(RESET_CYCLES);
     wait_ready();
@@ -1809,6 +1872,7 @@ module adm_tb;
     thru_past2 = '0;
     desc_low_cycles = 0;
     release_low_cycles = 0;
+    shift_cycles = 0;
     release_misses = 0;
     for (int p = 0; p < 8; p++) begin
       tag_next[p] = 9'(p * 64);
