@@ -208,3 +208,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 0 (284 of 1,419 windows)
      - 7,692
+   * - ``flat_hold_01``
+     - adm_top
+     - 4f8c706
+     - final stage again with input hold against the flat reference, sign-off slack only, flat timing passes (see record)
+     - +7.4 in func and capture, +0.8 in shift (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - not read
+     - not run
+     - 7,743
