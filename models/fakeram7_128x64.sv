@@ -21,4 +21,12 @@ module fakeram7_128x64 (
       memory[addr_in] <= wd_in;
   end
 
+`ifdef ADM_SHIFT_WINDOW
+  // SHIFT WINDOW
+  // The shift power budget counts the macro idle, so an enable at a shift edge is counted for the bench.
+  always @(posedge clk)
+    if (adm_shift_window::quiet && ce_in !== 1'b0)
+      adm_shift_window::access($sformatf("%m.ce_in"));
+`endif
+
 endmodule

@@ -26,4 +26,15 @@ module fakeregfile_64x64 (
       memory[waddr_in] <= (wdata_in & wmask_in) | (memory[waddr_in] & ~wmask_in);
   end
 
+`ifdef ADM_SHIFT_WINDOW
+  // SHIFT WINDOW
+  // The shift power budget counts the macro idle, so an enable at a shift edge is counted for the bench.
+  always @(posedge rclk)
+    if (adm_shift_window::quiet && ren_in !== 1'b0)
+      adm_shift_window::access($sformatf("%m.ren_in"));
+  always @(posedge wclk)
+    if (adm_shift_window::quiet && wen_in !== 1'b0)
+      adm_shift_window::access($sformatf("%m.wen_in"));
+`endif
+
 endmodule

@@ -12,7 +12,7 @@ gds = "build/pnr/adm_top/final/adm_top.gds"
 # MACROS
 [[macro]]
 name = "fakeregfile_32x46"
-model = ["models/fakeregfile_32x46.sv"]
+model = ["tb/adm_shift_window.sv", "models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"

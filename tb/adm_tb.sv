@@ -1,34 +1,5 @@
 `timescale 1ns/1ps
 // Self-checking top-level testbench of the admission arbiter.
-package adm_tb_shift;
-  bit quiet;                            // scan shift has run long enough for every macro to be held
-  int accesses;
-  string first_access;
-endpackage
-
-// The shift power budget counts every memory at its idle power, so a macro that is enabled at a shift edge
-// is an error. The bench sets the window, and the monitor is bound into each memory model.
-module adm_tb_memory_monitor (
-  input logic clock,
-  input logic access
-);
-
-  always @(posedge clock)
-    if (adm_tb_shift::quiet && access !== 1'b0) begin
-      if (adm_tb_shift::accesses == 0)
-        adm_tb_shift::first_access = $sformatf("%m");
-      adm_tb_shift::accesses++;
-    end
-
-endmodule
-
-bind fakeregfile_32x46 adm_tb_memory_monitor u_read_monitor (.clock(rclk), .access(ren_in));
-bind fakeregfile_32x46 adm_tb_memory_monitor u_write_monitor (.clock(wclk), .access(wen_in));
-bind fakeregfile_64x64 adm_tb_memory_monitor u_read_monitor (.clock(rclk), .access(ren_in));
-bind fakeregfile_64x64 adm_tb_memory_monitor u_write_monitor (.clock(wclk), .access(wen_in));
-bind fakeram7_128x64 adm_tb_memory_monitor u_access_monitor (.clock(clk), .access(ce_in));
-bind fakeram7_256x32 adm_tb_memory_monitor u_access_monitor (.clock(clk), .access(ce_in));
-
 module adm_tb;
 
   import adm_ref_model::*;
@@ -307,7 +278,7 @@ module adm_tb;
       shift_cycles++;
     else
       shift_cycles = 0;
-    adm_tb_shift::quiet = shift_cycles >= SHIFT_SETTLE;
+    adm_shift_window::quiet = shift_cycles >= SHIFT_SETTLE;
 
     // through bus, two cycles, judged once reset has acted on the clock controller
     if (test_mode !== 1'b0 || reset_fall < 0 || cycle < reset_fall + RESET_DELAY)
@@ -1727,7 +1698,7 @@ module adm_tb;
 
     // Test mode is entered three times with traffic still offered, so that the partitions look up and count
     // through the shift frames, where every macro must stay idle. The protocol's reset follows each time.
-    adm_tb_shift::accesses = 0;
+    adm_shift_window::accesses = 0;
     for (int round = 0; round < 3; round++) begin
       if (round > 0) begin
         reset_dut(RESET_CYCLES);
@@ -1761,9 +1732,9 @@ module adm_tb;
       test_mode = 1'b0;
       scan_in = '0;
     end
-    if (adm_tb_shift::accesses != 0)
-      bench_fail($sformatf("%0d memory accesses at shift edges, the first in %s", adm_tb_shift::accesses,
-                           adm_tb_shift::first_access));
+    if (adm_shift_window::accesses != 0)
+      bench_fail($sformatf("%0d memory accesses at shift edges, the first in %s", adm_shift_window::accesses,
+                           adm_shift_window::first_access));
     model.reset();
     reset_dut(RESET_CYCLES);
     wait_ready();
