@@ -62,12 +62,19 @@ check-group-spread-faults:
 
 # DRC WINDOWS
 # The sign-off DRC draws a share of the die's windows. This lists which of the partition's memories lay inside
-# a window of the DRC runs named in DRC_RUNS (sign-off output folders), and fails while one never has.
+# a window of the DRC runs named in DRC_RUNS (sign-off output folders), and fails while one never has. The top's
+# target does the same for the eighty memories of its partitions.
 DRC_RUNS ?= build/signoff/adm_pipe
+DRC_RUNS_TOP ?= build/signoff/adm_top
 
-.PHONY: check-drc-windows
+.PHONY: check-drc-windows check-drc-windows-top
 check-drc-windows:
 	checks/drc_windows $(DRC_RUNS)
+
+check-drc-windows-top:
+	checks/drc_windows $(DRC_RUNS_TOP) --def build/pnr/adm_top/final/adm_top.def \
+	  --gds build/pnr/adm_top/final/adm_top.gds \
+	  --partition build/pnr/adm_pipe/final/adm_pipe.def build/pnr/adm_pipe/final/adm_pipe.gds
 
 # HAND-OFF
 # Views of both levels for chip integration, from each level's final database and the files of its sign-off

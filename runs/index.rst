@@ -168,6 +168,16 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 30 M4.S.2 at seed 3 (a memory's pin edge), 0 at the other six draws
      - not read
+   * - ``pipe_drc_seeds`` (mended GDS)
+     - adm_pipe
+     - 5962199
+     - DRC alone on the GDS of ``d8a3dc5``, seeds 7 to 16
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 judged in each of ten draws of 36 of 150 windows
+     - not read
    * - ``group_spread_01``
      - adm_top, adm_pipe
      - 5962199

@@ -137,3 +137,222 @@ types. On the GDS rebuilt from the same routed database, a KLayout space check o
 memory (our own diagnostic, not the deck) found 48 gaps across a vertical edge before and none after, and every
 V3 and V4 cut over a memory still lands on M4. The deck's verdict on the new GDS is that of the release runs
 (README), whose draws are listed there; the seeds above were not drawn again on it.
+
+Draws on the mended GDS
+-----------------------
+
+We drew further windows on the partition's GDS built from ``d8a3dc5`` (sha256 ``d404bd89ef469a13...``, DEF
+``722e7d317d8ad7da...``), the files that the release run ``pipe_release_01`` read, at the state of ``e9fa62b``.
+Each seed ran alone with the command above at two threads, from seed 7 on. After each draw ``checks/drc_windows``
+was run on every run made on this GDS, the release run included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - memories inside
+     - markers, judged / stock
+     - verdict
+     - minutes
+   * - none (``pipe_release_01``)
+     - 36 of 150
+     - ingress thresholds
+     - 0 / 28,296
+     - pass
+     - 36.8 (``-j 6``)
+   * - 7
+     - 36 of 150
+     - ingress thresholds, ingress banks 0 and 1 (both at the pin edge)
+     - 0 / 27,155
+     - pass
+     - 21.5
+   * - 8
+     - 36 of 150
+     - ingress thresholds (at the pin edge), egress bank 1 (at the pin edge)
+     - 0 / 28,024
+     - pass
+     - 21.5
+   * - 9
+     - 36 of 150
+     - ingress thresholds, ingress banks 0 and 1 (both at the pin edge)
+     - 0 / 28,163
+     - pass
+     - 20.2
+   * - 10
+     - 36 of 150
+     - ingress thresholds (three windows, one at the pin edge), ingress bank 1 (at the pin edge)
+     - 0 / 27,620
+     - pass
+     - 20.1
+   * - 11
+     - 36 of 150
+     - ingress thresholds
+     - 0 / 28,146
+     - pass
+     - 20.7
+   * - 12
+     - 36 of 150
+     - ingress thresholds (twice, once at the pin edge)
+     - 0 / 28,757
+     - pass
+     - 20.9
+   * - 13
+     - 36 of 150
+     - ingress thresholds
+     - 0 / 28,564
+     - pass
+     - 21.7
+   * - 14
+     - 36 of 150
+     - egress bank 2 (at the pin edge)
+     - 0 / 28,117
+     - pass
+     - 20.9
+   * - 15
+     - 36 of 150
+     - ingress thresholds
+     - 0 / 28,290
+     - pass
+     - 24.1
+   * - 16
+     - 36 of 150
+     - ingress thresholds (twice, once at the pin edge)
+     - 0 / 27,989
+     - pass
+     - 21.9
+
+No draw on this GDS has a judged marker. After the eleven draws, five of the ten memories have lain inside a
+window, each also at its pin edge, and five never have:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - type
+     - inside a window at
+     - pin edge inside at
+   * - ingress thresholds
+     - ``fakeram7_128x64``
+     - whole run, seeds 7 to 13, 15, 16
+     - seeds 8, 10, 12, 16
+   * - ingress banks 0 and 1
+     - ``fakeregfile_32x46``
+     - bank 0 at seeds 7, 9, bank 1 at seeds 7, 9, 10
+     - the same
+   * - egress bank 1
+     - ``fakeregfile_64x64``
+     - seed 8
+     - seed 8
+   * - egress bank 2
+     - ``fakeregfile_64x64``
+     - seed 14
+     - seed 14
+   * - egress banks 0 and 3
+     - ``fakeregfile_64x64``
+     - never
+     - never
+   * - egress thresholds
+     - ``fakeram7_256x32``
+     - never
+     - never
+   * - ingress banks 2 and 3
+     - ``fakeregfile_32x46``
+     - never
+     - never
+
+As on the earlier GDS, the edge columns are seldom drawn: of the 396 windows of these runs, 6 fell in column 0
+and 14 in column 9, against about 40 a column for an even draw.
+
+The mended straps leave one kind of stock marker at the ingress threshold memory's pin edge. Seed 8 found 26
+M4.S.3 markers there (``Min. horizontal tip-to-tip spacing between two M4 on adjacent tracks : 40nm``), and seeds
+10, 12 and 16 found 32, 8 and 8. They come in pairs at x = 55.552 and 55.576 um. A supply strap of the memory's
+cell, 96 nm wide, still ends at 55.552 um where no signal pin shares its track, and the pin squares of the tracks
+just above and below it start at 55.576 um, a tip-to-tip gap of 24 nm. The deck counts M4.S.3 among the rules that
+stock blocks break, so the draws pass. The strap script was not changed here.
+
+Coverage at the top
+-------------------
+
+The top's GDS holds the partition's cell eight times, so each of the 80 memories lies in one of the eight copies
+(``u_pipe0`` to ``u_pipe7``, placed ``N`` in the upper row and ``FS`` in the lower). ``checks/drc_windows`` takes
+the partition's DEF and GDS with ``--partition``, places the partition's memories in the partition's outline and
+then through each instance into the top, and names them ``u_pipeN/<memory>`` (``make check-drc-windows-top``, run
+folders in ``DRC_RUNS_TOP``). The partition's DEF is not an input of the top's run, so the check ties it to the
+layout itself: the partition's cell, in its own GDS and in the top's, must place every memory of the DEF at the
+DEF's box and no other memory. Each DEF or GDS file that a run read must be one of the files given, and the given
+DEF and GDS must be among them. Window files are now read one at a time, since the top's run leaves 3.3 GB of
+them.
+
+The deck's zone is now taken as 0.601 um. In ``top_gds_01``, ``window22`` holds 241 via cuts whose left edge lies
+at x = 100.161 um, 0.07 nm beyond the exact zone of its square (99.56093 + 0.6 um), because the deck puts the window
+edges on the nanometre. The partition's listing of the release run is the same with either value.
+
+On ``top_gds_01`` (284 of 1,419 windows, 0 judged and 323,420 stock markers) 53 of the 80 memories lay inside a
+window, 29 of them at their pin edge. At most 64 shapes of a window's file lie off the square it is placed on. In
+six windows over a memory, where the file holds mostly M4 straps that cross the square's edge, up to 85 % of them
+also touch the next square. By the partition's own memories, taken over the eight copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - inside a window in
+     - pin edge inside in
+   * - ingress thresholds
+     - every copy
+     - every copy
+   * - egress thresholds
+     - ``u_pipe0`` to ``u_pipe4``, ``u_pipe6``, ``u_pipe7``
+     - ``u_pipe1``, ``u_pipe3``, ``u_pipe4``, ``u_pipe6``
+   * - egress bank 0
+     - ``u_pipe1`` to ``u_pipe7``
+     - ``u_pipe3``, ``u_pipe4``, ``u_pipe6``
+   * - egress bank 1
+     - ``u_pipe1``, ``u_pipe5``, ``u_pipe7``
+     - none
+   * - egress bank 2
+     - ``u_pipe1``, ``u_pipe3`` to ``u_pipe5``, ``u_pipe7``
+     - ``u_pipe1``, ``u_pipe4``, ``u_pipe7``
+   * - egress bank 3
+     - ``u_pipe1`` to ``u_pipe3``, ``u_pipe5``, ``u_pipe7``
+     - ``u_pipe1``, ``u_pipe2``
+   * - ingress bank 0
+     - ``u_pipe0``, ``u_pipe2``, ``u_pipe4`` to ``u_pipe6``
+     - the same five
+   * - ingress bank 1
+     - ``u_pipe0``, ``u_pipe2``, ``u_pipe4``, ``u_pipe6``, ``u_pipe7``
+     - ``u_pipe0``, ``u_pipe7``
+   * - ingress bank 2
+     - ``u_pipe0``, ``u_pipe2``, ``u_pipe6``, ``u_pipe7``
+     - ``u_pipe7``
+   * - ingress bank 3
+     - ``u_pipe0``, ``u_pipe2``, ``u_pipe4``, ``u_pipe6``
+     - ``u_pipe6``
+
+The 27 memories never inside a window are the egress banks of ``u_pipe0``, the ingress banks of ``u_pipe1`` and
+``u_pipe3``, egress banks 1 and 2 of ``u_pipe2``, egress bank 1 of ``u_pipe3``, egress banks 1 and 3 and ingress
+bank 2 of ``u_pipe4``, the egress thresholds and ingress banks 1 to 3 of ``u_pipe5``, egress banks 1 to 3 of
+``u_pipe6`` and ingress banks 0 and 3 of ``u_pipe7``, so the check fails at the top too (exit 1). The deck did see
+the egress threshold memory's pin edge on the mended GDS, in four copies, with no M4.S.2 marker. The stock
+markers over the memories are the top's via rules over them (V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2), two M5.S.5, and
+M4.S.3 at the pin edges of both ``fakeram7`` types, 2 to 27 a window.
+
+The check fails with exit 2 on a partition DEF whose memories differ from its GDS (the ingress threshold memory
+moved by 20 nm: ``the memories of cell adm_pipe differ from the DEF's, first at ('fakeram7_128x64', (38.9, 127.44,
+55.62, 149.04))``), on the top's DEF without ``--partition`` (``no fakeram7_*, fakeregfile_* or partition
+component``) and on a run that read another top DEF or GDS (``top_signoff_02``: ``the run read another GDS than
+build/pnr/adm_top/final/adm_top.gds``). The partition's failure on a run folder without window files is kept.
+
+``top_gds_01`` itself no longer matches the top's files. The top's DEF and GDS were rebuilt after we listed it,
+with the partitions placed as before, and ``make check-drc-windows-top`` on that run now stops with ``the run read
+another DEF than build/pnr/adm_top/final/adm_top.def``. The listing above was made on the files
+that ``top_gds_01`` read (top DEF ``78b28121...``, GDS ``4e565928...``), by the change before its last edits, which
+added the test of the top's own copy of the partition cell and the default top cell and leave the listing alone.
+Coverage of the rebuilt top needs a new DRC run of the top, which was not made here.
+
+Not checked here: five of the partition's ten memories have never been inside a window of a partition draw on the
+mended GDS, among them the egress threshold memory, whose pin edge the deck saw only at the top. Each draw took 20.1
+to 24.1 minutes at two threads, so draws ran until the time set aside for them ended. Markers were counted in the
+windows only, and no run covered the whole die. The first draw of seed 15 was stopped from outside after 13
+minutes and left no report, and seed 15 was drawn again.
