@@ -16,15 +16,15 @@ model = ["tb/adm_shift_window.sv", "models/fakeregfile_32x46.sv"]
 
 [[macro]]
 name = "fakeregfile_64x64"
-model = ["models/fakeregfile_64x64.sv"]
+model = ["tb/adm_shift_window.sv", "models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.sv"]
+model = ["tb/adm_shift_window.sv", "models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.sv"]
+model = ["tb/adm_shift_window.sv", "models/fakeram7_256x32.sv"]
 
 # MODES
 [[mode]]

@@ -1,4 +1,5 @@
 // Scan shift window that the bench opens and the memory models watch.
+`ifndef ADM_SHIFT_WINDOW
 `define ADM_SHIFT_WINDOW
 
 package adm_shift_window;
@@ -12,3 +13,5 @@ package adm_shift_window;
     accesses++;
   endfunction
 endpackage
+
+`endif
