@@ -76,6 +76,17 @@ check-drc-windows-top:
 	  --gds build/pnr/adm_top/final/adm_top.gds \
 	  --partition build/pnr/adm_pipe/final/adm_pipe.def build/pnr/adm_pipe/final/adm_pipe.gds
 
+# IR MAPS
+# The committed pictures in runs/ of the own IR check's worse rail, per level and mode, from an IR_OUT that holds
+# both levels' results.
+IR_MAP_WIDTH_adm_pipe = 180
+IR_MAP_WIDTH_adm_top = 280
+
+.PHONY: ir-maps
+ir-maps:
+	$(foreach level,adm_pipe adm_top,$(foreach mode,func shift,\
+	  checks/ir_map $(IR_OUT)/$(level) $(mode) runs/ir_$(level)_$(mode).png --width $(IR_MAP_WIDTH_$(level)) &&)) true
+
 # HAND-OFF
 # Views of both levels for chip integration, from each level's final database and the files of its sign-off
 # run. A timing model is written for each mode and corner in a session of its own, with that corner's
