@@ -75,14 +75,14 @@ Instances and macros
 ~~~~~~~~~~~~~~~~~~~~
 
 Logic cells are counted without macros, partitions, taps, fillers and decaps.
-The final figures are those of the final netlists of runs ``pipe_signoff_05`` (the layout of ``pipe_signoff_04``) and ``top_signoff_02``.
+The final figures are those of the final netlists of release 1.0, runs ``pipe_release_02`` (the layout of ``pipe_signoff_04``) and ``top_release_01``.
 
 ==========  =========  =========  =======  ======  ==================================================
 level       estimate   synthesis  final    macros  contents
 ==========  =========  =========  =======  ======  ==================================================
 partition   25,000     35,886     42,436   10      views, credit queues, tracker, crossbar ports
-top         15,000     41,896     65,936   0       crossbar planes, pool sum, through bus, controller
-all         215,000    328,984    405,424  80      eight partitions and the top
+top         15,000     41,896     66,562   0       crossbar planes, pool sum, through bus, controller
+all         215,000    328,984    406,050  80      eight partitions and the top
 ==========  =========  =========  =======  ======  ==================================================
 
 Synthesis is already 44% above the estimate in the partition and 2.8 times it at the top.
@@ -98,18 +98,18 @@ The layout adds the rest, which the estimates left out:
 cells                                                 partition  top
 ====================================================  =========  =========
 synthesis                                             35,886     41,896
-hold buffers                                          +2,714     +5,046
+hold buffers                                          +2,714     +5,671
 clock tree buffers                                    +829       +525
 repair buffers and inverters (slew, fan-out, timing)  +2,470     +17,193
 port buffers, chain ends included                     +388       +2,364
 scan enable tree                                                 +45
 tie cells, one per load                               +518       +54
-logic restructured by repair, net                     -369       -1,187
-final                                                 42,436     65,936
+logic restructured by repair, net                     -369       -1,186
+final                                                 42,436     66,562
 ====================================================  =========  =========
 
 The scan flops take no cells of their own, because scan insertion swaps every flop for the kit's scan flop one for one. Scan adds only the 32 chain-end buffers of the partition (11 at the top) and the top's scan enable tree.
-Final counts are 70% above the estimate in the partition and 4.4 times it at the top.
+Final counts are 70% above the estimate in the partition and 4.4 times it at the top, where the final stage's hold against the flat reference (``runs/flat_hold_01.rst``) added 625 hold buffers.
 The outline below is redone from each synthesis.
 
 Macros of one partition, from the kit's LEF:
@@ -683,20 +683,20 @@ overflow, DRC, antennas                                          0              
 With the views of this partition the top was placed again, and its worst setup slack fell to -22.5 ps.
 Every failing path starts at the ``test_mode`` port and runs through the controller's AND into the scan enable tree.
 ``test_mode`` is held by case analysis in every sign-off mode, so these paths exist only in the flow's constraints, which leave it free.
-Both levels were then taken through clock tree synthesis and routing to a filled GDS and signed off as a whole, the partition in run ``pipe_signoff_05`` (the routed database of ``pipe_signoff_04``) and the top in run ``top_signoff_02``.
+Both levels were then taken through clock tree synthesis and routing to a filled GDS and signed off as a whole, the partition in run ``pipe_signoff_05`` (the routed database of ``pipe_signoff_04``) and the top in run ``top_signoff_02``. Release 1.0 (``a7a66ad``) adds the top's input hold against the flat reference, and its release runs ``pipe_release_02`` and ``top_release_01`` give the figures below.
 Slack is sign-off's, the worst of the three modes, and every path through a memory is an estimate, because the memories have typical timing views only.
 
 ===========================================  ==================================  ==================================
 figure                                       partition                           top
 ===========================================  ==================================  ==================================
 outline                                      92.448 by 149.04 um                 428.112 by 326.16 um
-logic cells                                  42,436                              65,936
-cell area of the logic cells                 6,585 um2                           7,692 um2
+logic cells                                  42,436                              66,562
+cell area of the logic cells                 6,585 um2                           7,743 um2
 utilization, taps and macros included        63.1%                               84.7%, partitions as macros
-worst setup slack, sign-off                  +3.9 ps (func and capture, SS)      +1.0 ps (shift, SS)
-worst hold slack, sign-off                   +1.7 ps (shift, FF)                 +5.2 ps (shift, FF)
-hold buffers, share of cell area             2,714, 3.3%                         5,046, 5.3%
-SLVT share of logic cells                    13.6%                               11.2%
+worst setup slack, sign-off                  +3.9 ps (func and capture, SS)      +0.8 ps (shift, SS)
+worst hold slack, sign-off                   +1.7 ps (shift, FF)                 +7.7 ps (every mode, FF)
+hold buffers, share of cell area             2,714, 3.3%                         5,671, 5.9%
+SLVT share of logic cells                    13.6%                               11.1%
 ===========================================  ==================================  ==================================
 
 In the flow's own extraction the top's worst setup slack is -26.7 ps, again only on paths from the ``test_mode`` port that the flow's constraints leave free, and its worst hold slack is +7.7 ps.

@@ -35,7 +35,7 @@ run                 what it checks
 ``backpressure``    Slow verdict links, then eight release links crediting one source pipeline, then every release link taking its cells in random order.
 ``reset``           Resets of the minimum length from a random start and in mid-traffic, with a transfer offered in the first cycle after each. ``desc_ready`` and ``release_ready`` must be low from cycle ``F + 4``.
 ``rules``           Size-0 cells, the no-operation targets, the staging register and the order of the classes.
-``test_mode``       Functional operation after a pass through shift and capture and a reset. Before it, a fall of ``scan_en`` inside a stop window and a rise in the first capture cycle, with the group edges seen on ``thru_out``: none in a stop window, both capture edges, and the shift that follows in the phase of a shift started from halt.
+``test_mode``       Three passes into test mode with traffic in flight, each with shift frames and capture and the reset that follows, then functional operation. No memory may be enabled at a shift edge (see `Mutants`_). Before the last reset, a fall of ``scan_en`` inside a stop window and a rise in the first capture cycle, with the group edges seen on ``thru_out``: none in a stop window, both capture edges, and the shift that follows in the phase of a shift started from halt.
 ``random``          Random thresholds near the traffic, random link stalls and releases.
 ==================  ================================================================================
 
@@ -210,9 +210,14 @@ threshold macro enabled in every cycle                  none        all twelve r
 second-round accept of source 5                         none        all twelve runs pass
 ======================================================  ==========  ===============================================
 
+The memory enables in shift are now answered by a check of the requirement behind them: peak shift power counts every memory idle, so no macro may be enabled at a shift edge.
+The bench opens a shift window once ``scan_en`` has been high for 12 cycles, since the controller starts shifting only after its stop window, and each memory model counts the enables it sees at its clock edges inside the window (``tb/adm_shift_window.sv``, a package that the first macro's model list brings in ahead of the models).
+The ``test_mode`` run enters test mode three times with 200 cells per pipeline still offered, so that lookups, drains and counter writes are in flight when shifting starts, and fails on any count.
+With a first form of the check, bound into the models, mutants 13, 24 and 104 of the top's last draw failed the run on a rebuilt copy of that draw's mutant model, and the run passed with no mutant on. With every 64x64 bank's block removed, 287 enables were counted at seed 1, all in the first frames of the three passes, and bank 3 of pipeline 2, where mutant 19 sits, took 2 of them (7 and 9 at seeds 2 and 3).
+The bench may not bind into the design, which sign-off's design check rejects, so the window is a package variable that the models read.
+
 These survivors remain, and no test was added for them:
 
-* The memory enables in shift change only the macros' pins while ``test_mode`` and the scan enable are both 1. In test mode the link ports carry the scan state, and the return to functional operation needs a reset, whose sweep rewrites every word.
 * The pool sum's reset value is seen only while every partition is in reset or sweeping. The first lookup that reads the sum comes 261 cycles after reset.
 * The inverted write clock writes the bank half a cycle early. Only a read of the word in its own write cycle could see that, and the view replaces that read with its bypass. A simulation without delays shows nothing else.
 * The threshold macro enabled in every cycle only reads in cycles without a lookup, and the word it reads is used only in the cycle after a lookup.
@@ -220,7 +225,7 @@ These survivors remain, and no test was added for them:
 
 With the cases in place, sign-off's check of the partition caught 29 of 30 mutants over all modules and 19 of 20 in control logic, against 27 and 18 before. The inverted write clock and the threshold macro's enable survive, and one more memory enable in shift was set aside by the check.
 The cases add about 1 s to the twelve runs, most of it in ``pool`` (0.6 s) and ``bypass`` (0.3 s), and sign-off's bench job at the top gave 11.0 s for all twelve on a loaded machine.
-The top's check was not run again. If its draw stays the same, the five survivors above that no case reaches remain there, one more than its bar of 26 out of 30 allows.
+The top's check in the release run (``top_release_01``, commit ``a7a66ad``) caught 27 of 30 mutants over all modules and 20 of 20 in control logic, against 25 and 19 before, with the draw unchanged. Mutants 19 and 24 (register file enables in shift) and 104 now fail ``test_mode``, and 16 and 91 hang in ``rules``. Mutant 13, the threshold macro's enable in shift, survived, although the bound form of the check counted 5 enables with it. Sign-off writes the macros' models in the order of their names, and at that commit the package came with the 32x46 register file's model, so the two single-port memories' models were read before it and their check was left out. A later commit (``cf9b5a2``) lists the package, guarded against a second definition, with every model, and with every threshold macro's block removed the run then counted 100 to 107 enables at seeds 1 to 3. Mutants 17 and 20 change only values held during reset, as described below.
 
 Sign-off
 --------
