@@ -211,11 +211,11 @@ The top's checks count each partition's power at the partition's supply pins, so
 level       own check, func           own check, shift                  sign-off
 ==========  ========================  ================================  ========================================================
 partition   0.270% (VSS)              0.068% (VSS)                      0.176% (VDD), 0.254% (VSS) of 0.4% (``pipe_signoff_05``)
-top         0.611% (VSS)              0.403% (VSS)                      1.88% (VDD), 1.74% (VSS) of 2.0% (``top_signoff_02``)
-sum         0.88% of 3%               0.47% of 3%                       2.06% (VDD), 1.99% (VSS) of 2.4%
+top         0.619% (VSS)              0.403% (VSS)                      1.88% (VDD), 1.74% (VSS) of 2.0% (``top_release_01``)
+sum         0.89% of 3%               0.47% of 3%                       2.06% (VDD), 1.99% (VSS) of 2.4%
 ==========  ========================  ================================  ========================================================
 
-The own check's figures come from its runs on the outputs of ``pipe_signoff_05`` and ``top_signoff_02``.
+The own check's figures come from its runs on the outputs of ``pipe_release_02`` and ``top_release_01`` (release 1.0), and ``runs/ir_LEVEL_MODE.png`` maps the worse rail of each (``make ir-maps``). The currents above were read on the outputs of ``top_signoff_02`` (218.9 mW in func), and the release's own check read 219.0 mW in func and 84.5 mW in shift.
 The top's sign-off figure counts each partition at 47.2 mW, the power of the partition's own sign-off run with the memories at their Liberty power, fed at one line across the partition's centre. Its basis is given in *Creedite-ADM plan*, Power and IR drop.
 
 Hand-off views
@@ -369,8 +369,8 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle und
 Known limitations:
 
 * A credit can wait behind a bank's lookups for as long as every lookup hits one entry of that bank, and the shared totals stay high meanwhile (V3 in *Creedite-ADM design review*). It drains in the first cycle without a lookup to that bank. A drain forced by age would remove the wait, and it is not built.
-* The block is not signed off (``signoff/pending``). In ``top_signoff_02`` every setup and hold item of the top passes, the closest by +1.0 ps of setup in shift at SS and +5.2 ps of hold at FF, and so do its IR drop, LVS, routing, coverage and gate-level checks. The run fails on two checks. Its mutants are caught 25 of 30 times against 26, and the five survivors change only memory pins during scan shift or values held during reset. Its DRC found 136 M4.S.2 markers at the pin edges of the two ``fakeram7`` memories of each partition, gaps of 24 nm between a supply strap and a signal pin of the kit's abstract, which the partition's GDS now draws back to 40 nm. On the top's GDS merged with that partition, DRC (284 of 1,419 windows) and LVS pass in run ``top_gds_01``.
+* Release 1.0 (``a7a66ad``) passes sign-off's release runs at both levels (``pipe_release_02``, ``top_release_01``). In ``top_release_01`` the closest timing items are +0.8 ps of setup in shift at SS and +7.7 ps of hold at FF, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 27 of 30 and 20 of 20 times. The block is still not signed off in full, since the rows of ``signoff/pending`` stay open: the partition's budget for its group clock spread below, and DRC windows that have not yet covered every memory of the partition (5 of 10 in eleven draws; 53 of the top's 80 in an earlier top run).
 * The partition's constraints carry no budget for the spread of its four group clocks (*Creedite-ADM plan*, Port budgets). The top holds the spread within the group spread check's 8 ps (see `Clocks`_), and a budget in the partition is still open.
-* Flat timing of the whole block, on the outputs of ``pipe_signoff_05`` and ``top_signoff_02``, passes in func at SS, setup by 7.4 ps on a crossbar path of the top and hold by 25.0 ps. On the outputs of ``pipe_signoff_04`` and ``top_signoff_01`` it had missed setup by 4.7 ps inside ``u_pipe2``, from the spread of its group clocks. Shift and capture at SS and func at FF were not read for these notes.
-* The block is larger than planned: 42,436 logic cells per partition and 65,936 at the top in the final netlists of ``pipe_signoff_05`` and ``top_signoff_02``, against estimates of 25,000 and 15,000 (*Creedite-ADM plan*, Instances and macros).
+* Flat timing of the whole block, on the outputs of the release runs, passes in every mode at SS and FF, setup by 7.4 ps in func and capture and by 0.8 ps in shift at SS, hold by 6.5 ps in func and capture and by 7.7 ps in shift at FF. Flat timing counts the port budgets from a partition's register, and the top's inputs are padded for hold against that reference in the final stage (``runs/flat_hold_01.rst``). An integrator that times the block flat sees these figures, and one that times it by its Liberty model sees sign-off's.
+* The block is larger than planned: 42,436 logic cells per partition and 66,562 at the top in the final netlists of release 1.0, against estimates of 25,000 and 15,000 (*Creedite-ADM plan*, Instances and macros).
 * The memories have typical timing views only, so every figure through them is an estimate and carries a 10% derate.

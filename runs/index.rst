@@ -220,11 +220,31 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - 7,692
    * - ``flat_hold_01``
      - adm_top
-     - 4f8c706
+     - 5962199
      - final stage again with input hold against the flat reference, sign-off slack only, flat timing passes (see record)
      - +7.4 in func and capture, +0.8 in shift (sign-off)
      - 0
      - +7.7 (sign-off)
      - not read
      - not run
+     - 7,743
+   * - ``pipe_release_02``
+     - adm_pipe
+     - 5962199
+     - release run of release 1.0 (``a7a66ad``), SIGNOFF PASS (``runs/release_1_0.rst``)
+     - +3.9 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - 5 tracks of reserved capacity, no edge short
+     - 0 on 36 of 150 windows
+     - 6,585
+   * - ``top_release_01``
+     - adm_top
+     - 5962199
+     - release run of release 1.0 (``a7a66ad``), SIGNOFF PASS (``runs/release_1_0.rst``)
+     - +7.4 in func and capture, +0.8 in shift (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - not read
+     - 0 on 284 of 1,419 windows
      - 7,743

@@ -15,39 +15,42 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`, 
 
 ## Status
 
-The design is not signed off, and release 1.0 is not declared. The partition passes its release run. The top's whole
-run fails on mutants and on DRC markers at the memories' pin edges, which a later commit mends in the partition's
-GDS; DRC and LVS of the top pass on the mended GDS. The figures below come from RTL `5962199` and the
-flow of commit `d8a3dc5`, built from an empty `build/` in the runs named in the last column of the table. The
-picture above is of the top of `top_signoff_02`, made by `make top-final-picture`.
+Release 1.0 is declared at commit `a7a66ad`. Both levels pass the sign-off command's release run there
+(`pipe_release_02` and `top_release_01`, SIGNOFF PASS). The design is still not signed off in full,
+since the rows of `signoff/pending` listed under Open below stay open, and `make signoff` was not run as one
+command from a clean checkout (its steps were run on the build of this state). The figures below come from RTL
+`5962199` and the flow and bench of commit `a7a66ad`, in the runs named in the last column of the table. The
+picture above is of the top of that commit, made by `make top-final-picture`.
 
 RTL freeze is declared at commit `c746436`. Later RTL changes need a reason from a report, a review or a failing
 test, and the commit that makes one names it (`a7a6ab1`, `5962199`).
 
-Runs of this state:
+Runs of release 1.0:
 
 | run | command | commit | verdict |
 |---|---|---|---|
-| `pipe_release_01` | `signoff run signoff/adm_pipe.toml --release -j 6` | `c3ebb86` | SIGNOFF PASS, 29 passed (record included) |
-| `top_signoff_02` | `signoff run signoff/adm_top.toml --record -j 6` | `f46ee69` | SIGNOFF FAIL: mutants (25 of 30), drc (136 M4.S.2) |
-| `top_gds_01` | `signoff run signoff/adm_top.toml --only drc,lvs -j 10` on the top's GDS merged with the mended partition | `65478a1` | drc and lvs pass (SIGNOFF PARTIAL, as `--only` makes it) |
-| own checks | the steps of `checks/run_signoff` on the outputs of `pipe_signoff_05` and `top_signoff_02` | `65478a1` | all pass but flat timing (one hold endpoint at FF) |
+| `pipe_release_02` | `signoff run signoff/adm_pipe.toml --release -j 3 --out build/signoff/adm_pipe_rel` | `a7a66ad` | SIGNOFF PASS, 29 passed |
+| `top_release_01` | `signoff run signoff/adm_top.toml --release -j 10` | `a7a66ad` | SIGNOFF PASS, 30 passed |
+| own checks | the steps of `checks/run_signoff` on the outputs of both release runs | `a7a66ad` | all pass, flat timing included |
 
-`make signoff` was not run as one command from a clean checkout. Its steps were: `make pipe-views`, `make
-top-final`, the sign-off command at both levels, and the own checks, each from the empty `build/` of this state. The
-top's release run was not made, since it would fail on the listed mutants and its mutants alone take two hours.
+The two release runs ran side by side, so the top's `levels` check read the partition's release run of commit
+`c3ebb86` (`pipe_release_01`), which has the same GDS and RTL. The partition's run of `a7a66ad` was written to its
+own folder and moved to `build/signoff/adm_pipe` once the top's run had ended. Later commits change the bench's
+model lists (`cf9b5a2`, see Open), the DRC window listing and the IR map pictures (own scripts outside the sign-off
+command), records and documents. CI (`.ci/run` with an empty HOME) passed on a fresh clone of `cf9b5a2`, 16 of 16
+steps.
 
 Closed:
 
 - specification, design review of the plan and of the later crossbar changes, Murphi models of the reservation
   protocol and the counter engine (`make model`);
 - RTL of both levels; all twelve testbench runs pass at both levels on RTL and both netlists, with 100 % of lines
-  and branches covered; the partition's mutants are caught (29 of 30 and 19 of 20);
-- partition: routed, filled GDS; every check of the sign-off command passes in all three modes at SS and FF, IR
-  drop, LVS and DRC on the windows drawn included, and its release run passes (`pipe_release_01`);
-- top: timing in all three modes at SS and FF (setup +1.0 ps in shift, +7.4 ps in func and capture, hold +5.2 ps),
-  IR drop at sign-off (1.88 % and 1.74 % against 2.0 %), LVS, the gate-level runs including `test_mode`, coverage,
-  the constraint audit and levels pass (`top_signoff_02`);
+  and branches covered; mutants are caught at both levels (partition 29 of 30 and 19 of 20, top 27 of 30 and 20
+  of 20), the top's with a check that no memory is enabled at a scan shift edge;
+- both levels: every check of the sign-off command in all three modes at SS and FF, IR drop, LVS, DRC on the
+  windows drawn and the release bars (`pipe_release_02`, `top_release_01`);
+- flat timing across the hierarchy: the top's inputs get hold against the flat reference in the final stage
+  (`runs/flat_hold_01.rst`), and flat timing passes in all three modes at SS and FF on the release outputs;
 - the shift-mode port paths (a setup false path from the functional inputs in shift, backed by the scan shift
   simulation with random functional inputs), the partition's checks disarmed in test mode, the bench's bank spread
   in `classes` (1000 milli at seeds 1 to 20), the top's grid and the memories' supply pins in the GDS;
@@ -56,16 +59,19 @@ Closed:
 - the group clock spread at the top: SLVT stagger gates on a clock entry buffer per partition hold each partition's
   four group clocks within 6.2 ps at SS and 3.5 ps at FF (budget 8 ps).
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending` where it is a row):
 
-- the top's mutants: 25 of 30 against 26; the five survivors change only memory pins during scan shift or values
-  held during reset, and the bench, which sees the ports, has no test for them;
-- the partition's constraints carry no budget for its group clock spread; two budgets were tried and missed on port
-  paths (`runs/group_spread_01.rst`);
-- flat timing: hold -6.8 ps at FF in func and capture on one port path (`scan_in[129]` into a crossbar
-  register), which flat timing counts from a partition's register; every other case passes;
-- DRC: only 3 of the partition's 10 memories have lain inside a drawn window (`runs/pipe_drc_seeds.rst`);
-- the own IR check's top figure is about a quarter of sign-off's, and only part of the difference is explained
+- the partition's constraints carry no budget for its group clock spread. Two budgets missed on port paths
+  (`runs/group_spread_01.rst`). A third form passed the partition's sign-off timing on a trial layout built at
+  four threads, on branch `trial/partition-spread-budget` (`runs/group_spread_02.rst` there), and is not in
+  release 1.0;
+- DRC window coverage: 5 of the partition's 10 memories have lain inside a drawn window on the mended GDS, in the
+  release run and ten further draws, and 53 of the top's 80 in `top_gds_01` (`runs/pipe_drc_seeds.rst`); four
+  draws found stock M4.S.3 markers at one memory's pin edge, which sign-off does not judge;
+- at release 1.0 the shift-window check of the single-port memories' models was left out, because sign-off read
+  them before the package that opens the window (top mutant 13 survived for it). `cf9b5a2` lists the package with
+  every model; it is not part of the release runs;
+- the own IR check's top figure is about a third of sign-off's, and only part of the difference is explained
   (`runs/top_signoff_02.rst`);
 - a weakness of the flow: the clock tree script's arrival parser (`flow/scripts/clock_trees.tcl`) also takes
   `---`, which the timer prints for an edge that does not reach a pin, as a number. It stopped the tree step of a
@@ -77,26 +83,27 @@ Open (each in `signoff/pending`):
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV, partition | 800 MHz | setup +3.9 ps, hold +1.7 ps, all modes | `pipe_release_01` |
-| core clock at SS with OCV, top | 800 MHz | setup +7.4 ps in func and capture, +1.0 ps in shift, hold +5.2 ps | `top_signoff_02` |
-| flat timing across the hierarchy | all modes at SS and FF | setup +7.4 ps (func, capture) and +1.0 ps (shift) at SS; hold +25.0 ps at SS, +5.2 ps in shift at FF, -6.8 ps in func and capture at FF (one port path) | own checks |
-| sustained rate per pipeline | 1000 milli | 1000 in every bench run, and at seeds 1 to 20 of `classes` and `workload` | `top_signoff_02`, `pipe_signoff_05` |
+| core clock at SS with OCV, partition | 800 MHz | setup +3.9 ps, hold +1.7 ps, all modes | `pipe_release_02` |
+| core clock at SS with OCV, top | 800 MHz | setup +7.4 ps in func and capture, +0.8 ps in shift, hold +7.7 ps, all at their corners | `top_release_01` |
+| flat timing across the hierarchy | all modes at SS and FF | setup +7.4 ps (func, capture) and +0.8 ps (shift) at SS; hold +25.0 ps at SS, +6.5 ps (func, capture) and +7.7 ps (shift) at FF | own checks |
+| sustained rate per pipeline | 1000 milli | 1000 in every bench run, and at seeds 1 to 20 of `classes` and `workload` | `top_release_01`, `pipe_release_02` |
 | scan chains per level, balance | 16 and 8, within 10 % | 16 chains per partition, 8 at the top, each level within 10 %; shift simulation through all 136 chains under random functional inputs passes | own checks |
 | scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.6 % with the top | own checks |
-| SLVT share of instances | at most 28 % | 13.6 % partition, 11.2 % top | own checks |
-| hold buffers | under 10 % of cell area | 3.3 % partition, 5.3 % top | own checks |
+| SLVT share of instances | at most 28 % | 13.6 % partition, 11.1 % top | own checks |
+| hold buffers | under 10 % of cell area | 3.3 % partition, 5.9 % top | own checks |
 | partition utilization | 54 % | 53.9 % at the floorplan, 63.1 % final | own checks |
-| group clock spread at the partitions' pins | within the partition's budget | 5.6 to 6.2 ps at SS, 3.2 to 3.5 ps at FF, budget 8 ps (the partition's constraints carry none yet) | own checks |
-| outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_signoff_02` |
-| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 0.611 % func, 0.403 % shift (worse rail; estimates, memories at the specification's power) | own checks |
-| static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition 0.176 % and 0.254 %; top 1.88 % and 1.74 % (estimates, memories at their Liberty power) | `pipe_release_01`, `top_signoff_02` |
-| coverage | 90 % of lines and branches | 100 % at both levels | `pipe_release_01`, `top_signoff_02` |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 25 and 19 | `pipe_release_01`, `top_signoff_02` |
-| instances | 25,000 partition, 15,000 top (estimates) | 42,436 and 65,936 placed logic cells | own checks |
-| DRC | no class beyond a stock block's | partition 0 on 36 of 150 windows; top 136 M4.S.2 before the mended GDS, 0 after, each on 284 of 1,419 windows | `pipe_release_01`, `top_signoff_02`, `top_gds_01` |
-| sign-off | SIGNOFF PASS at both levels | partition PASS (release); top FAIL on mutants and on DRC, which passes on the mended GDS | `pipe_release_01`, `top_signoff_02` |
+| group clock spread at the partitions' pins | within the partition's budget | 5.7 to 6.2 ps at SS, 3.2 to 3.5 ps at FF, budget 8 ps (the partition's constraints carry none yet) | own checks |
+| outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_release_01` |
+| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 0.619 % func, 0.403 % shift (worse rail; estimates, memories at the specification's power) | own checks |
+| static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition 0.176 % and 0.254 %; top 1.88 % and 1.74 % (estimates, memories at their Liberty power) | `pipe_release_02`, `top_release_01` |
+| coverage | 90 % of lines and branches | 100 % at both levels | `pipe_release_02`, `top_release_01` |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 27 and 20 | `pipe_release_02`, `top_release_01` |
+| instances | 25,000 partition, 15,000 top (estimates) | 42,436 and 66,562 placed logic cells | own checks |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419 | `pipe_release_02`, `top_release_01` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels with the release bars | `pipe_release_02`, `top_release_01` |
 
-"Own checks" are the project's scripts on the outputs of `pipe_signoff_05` and `top_signoff_02` (`runs/top_signoff_02.rst`).
+"Own checks" are the project's scripts on the outputs of `pipe_release_02` and `top_release_01`
+(`runs/release_1_0.rst`).
 
 ## Building
 
@@ -114,6 +121,8 @@ Open (each in `signoff/pending`):
 | `make handoff-check` | reads every hand-off LEF, Liberty and GDS and holds their pins to the RTL's ports and each LEF's size to its GDS |
 | `make check-group-spread` | the spread of each partition's four group clocks on the top's final layout at SS and FF, against 8 ps |
 | `make check-drc-windows` | which of the partition's memories lay inside a window of the DRC runs named in `DRC_RUNS` |
+| `make ir-maps` | the committed IR pictures `runs/ir_LEVEL_MODE.png` of the own IR check's worse rail, from `IR_OUT` (generated by `checks/ir_map`) |
+| `make check-drc-windows-top` | the same for the 80 memories of the top's partitions, over the runs named in `DRC_RUNS_TOP` |
 | `make pipe-final-picture`, `make top-final-picture` | the final layout pictures, without wires |
 | `make hol-bench`, `make unit` | the head-of-line bench and the unit benches of the controller and a crossbar plane |
 
