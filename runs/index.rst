@@ -248,3 +248,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 0 on 284 of 1,419 windows
      - 7,743
+   * - ``group_spread_02``
+     - adm_pipe
+     - 5962199
+     - final stage again on the routed layout of ``pipe_signoff_05``, with the 8 ps spread budget and its repair; sign-off timing alone, slack passes
+     - +1.5 (sign-off, with the budget)
+     - 0
+     - +0.2 at TT in shift, +0.6 at FF (sign-off, with the budget)
+     - not read
+     - 0 (router's check)
+     - 6,590 (flow's design area, +5 um2)

@@ -1,0 +1,167 @@
+Group clock spread 02: the partition's budget closed after routing
+==================================================================
+
+The top's tree delivers the four group clocks (``clk_g0`` to ``clk_g3``) with a spread of 5.6 to 6.2 ps at SS
+and 3.2 to 3.5 ps at FF against a budget of 8 ps (``group_spread_01``). Until now the partition was signed off
+with its four group clocks arriving together. This third attempt writes the 8 ps into every sign-off mode of
+the partition and closes it on the routed layout of ``pipe_signoff_05`` in a repair of its own, ahead of the
+fillers, instead of building the partition again with the budget (the second attempt lost 33.7 ps on the
+``occ_out`` outputs after its placement and trees came out different).
+
+Budget
+------
+
+Every clock takes 4 ps of source latency either side of the mean, early -4 ps and late +4 ps
+(``sdc/adm_pipe_spread.sdc``, read after ``sdc/adm_pipe.sdc`` in func, shift and capture). A path between two
+groups then loses the whole 8 ps, and a path within one group gets it back as common path pessimism, since both
+ends share the group port. A port path counts from the reference register of ``at_mean_arrival``, whose clock
+carries the window too, so it also loses all 8 ps. That is more than the top can cost it, but the timer gives
+no other reading with a reference pin. The views are still written without the budget, because the top times
+them against the real arrival at each group pin.
+
+The first try put the latency on the four ports. Sign-off refuses that form::
+
+    fail read/func: clk_g0, clk_g1, clk_g2 and 1 more: set a source latency on the clock, not on a pin or port
+
+so the file sets it on the clocks, which pass the sdc check (32 of 32 items). On the layout of
+``pipe_signoff_05`` both forms give the same slack at every endpoint under 20 ps (func at SS, shift at FF).
+
+Where it binds
+--------------
+
+We first timed the layout of ``pipe_signoff_05`` (the database and parasitics of its release run
+``pipe_release_01``, OpenSTA as sign-off runs it) with and without the budget, at SS and FF in all three
+modes. Without it the figures equal that run's.
+With it, 44 endpoints miss, and every one of them is the register behind an input port:
+
+- setup, func and capture at SS: one endpoint, ``verdict_ready`` to ``u_tracker.skid_valid``, +3.9 to -4.1 ps
+- hold, func and capture at FF: 31 endpoints, worst -6.0 ps (``scan_in[1]`` to ``u_ing_view.u_engine.class_q[1]``)
+- hold, shift at FF: 43 endpoints, worst -6.3 ps (``release_data[21]`` to ``u_release.data_pin[4]``)
+
+No path between registers misses and no output does. Shift at SS keeps +13.6 ps of setup and +0.3 ps of hold,
+and func at SS +3.4 ps of hold. Most of the hold misses have over 20 ps of setup at SS. TT was not timed here.
+
+Repair after routing
+--------------------
+
+The partition's final stage now starts with ``tools/spread_eco.tcl`` (``PRE_FILLCELL_TCL``), which reads the
+budget over the routed constraints and repairs on extracted wires with 3 ps of margin for setup and hold. The
+budget file and the script are inputs of the final stage alone, so only that stage runs again (about 3
+minutes). Each version was judged by the timing group of sign-off (``--only timing -j 4``):
+
+a. Repair alone, latency on the ports: all hold misses but two closed. ``verdict_ready`` fans out through
+   one OR2 gate with 19 loads, to ``skid_valid`` (setup-critical) and to ``u_tracker.verdict_data[13]`` and
+   ``[15]`` (hold-critical). The repair padded the hold of those two and could not win the setup of
+   ``skid_valid`` back, which ended at -6.1 ps.
+b. An input path that misses setup behind a net of 8 loads or more gets a copy of that net's driver for its
+   own load. Two copies were made, of the OR2 gate for ``skid_valid`` and of an inverter of 31 loads for
+   ``verdict_data``. ``skid_valid`` went to +8.1 ps and both ``verdict_data`` registers met hold, but
+   ``scan_in[4]`` to ``u_egr_view.u_engine.g_bank[1].g_queue[0].u_queue.g_slot[3].amount[4]`` (scan input)
+   kept -2.1 ps of hold in shift at FF, although it had 24.3 ps of setup at SS. Six rounds of the repair in
+   place of three changed nothing.
+c. An input path that still misses hold gets one buffer in front of its register, where its setup slack
+   holds the buffer's delay at SS and the margin, and a last round of the repair routes it. With ``BUFx2`` in
+   RVT the hold went to +9.1 ps and the setup at SS to -1.0 ps, so the buffer cost 25 ps at SS against 11 ps
+   at FF.
+d. The same with ``BUFx2`` in LVT: that path kept +1.1 ps of setup and +7.6 ps of hold, but the last round
+   added hold buffers on ``ans_in_data[28]``, whose setup at SS fell from +13.8 ps to -0.006 ps. A further try
+   left hold out of that round, which then gained too little, was undone and left the buffer's nets unrouted
+   (the flow's final report stopped on two open nets, and that layout was not timed).
+e. The buffers are placed and routed by ``follow_edits`` with no further repair (0 router violations).
+
+The repair times the port paths against the reference registers that global routing chose, on estimated
+wires, and sign-off chooses its own on the final layout. For ``verdict_ready`` in shift the two differ, and on
+the layout of ``pipe_signoff_05`` the repair read ``verdict_data[13]`` at -9.1 ps of hold at SS, where sign-off
+reads +0.3 ps. It therefore spends rounds on ends that sign-off passes, and leaves some that sign-off fails.
+Reading the constraints again in the repair chose yet other registers, and 32 output ports then missed setup
+in its own reading (worst ``scan_out[12]``, -19.1 ps), so the copies and buffers above are chosen by rule
+instead.
+
+Results
+-------
+
+Worst slack in ps from the timing group, all three modes. Capture equals func in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - func SS setup
+     - func FF hold
+     - func TT hold
+     - shift SS setup
+     - shift FF hold
+     - shift TT hold
+   * - ``pipe_signoff_05``, no budget
+     - +3.9
+     - +2.0
+     - +5.4
+     - +21.6
+     - +1.7
+     - +4.9
+   * - same layout, 8 ps budget (timer)
+     - -4.1
+     - -6.0
+     - not timed
+     - +13.6
+     - -6.3
+     - not timed
+   * - a, repair alone
+     - -6.1
+     - -0.5
+     - -0.1
+     - +11.3
+     - -1.6
+     - -2.2
+   * - b, driver copies
+     - +1.5
+     - +1.1
+     - +2.7
+     - +11.2
+     - -2.1
+     - +0.2
+   * - c, RVT hold buffer
+     - -1.0
+     - +1.4
+     - +2.7
+     - +9.5
+     - +0.6
+     - +0.2
+   * - d, LVT buffer, hold repaired again
+     - -0.0
+     - +1.4
+     - +2.7
+     - +9.5
+     - +0.6
+     - +0.2
+   * - e, LVT buffer, routed alone
+     - +1.5
+     - +1.4
+     - +2.7
+     - +11.2
+     - +0.6
+     - +0.2
+
+Layout e passes every check of sign-off's timing group (slack 54 of 54, sdc 32 of 32, clocks 24 of 24), with
+the budget in all three modes. The early run on the placed partition passes with the new file too. It is thin:
+setup keeps +1.5 ps at SS on ``ans_in_data[49]`` and hold +0.2 ps at TT in shift on ``verdict_data[13]``::
+
+    PASS  slack        54 of 54 items passed, 641 s
+    max 1.54 ans_data_pin[49]$_DFF_P_/D <- ans_in_data[49]
+    min 0.16 u_tracker.verdict_data[13]$_DFFE_PP_/D <- verdict_ready
+
+``skid_valid`` keeps +8.1 ps of setup at SS. The whole repair adds 58 cells to the partition's 42,446 (two
+driver copies, 55 hold buffers of the repair and one of the rule) and resizes cells about 150 times. No path
+between registers missed in any run.
+
+The final stage of these layouts ran at 4 threads, where the partition's layouts are made at 8. The repair
+depends on the thread count, so the stage must be run again at 8 and timed before the layout is used. The
+pending row of the spread budget stays until a whole run of the partition passes on such a layout.
+
+Not run
+-------
+
+Only the timing group of sign-off ran on these layouts, not the partition's whole run (DRC, LVS, equivalence,
+antennas, power and IR among its checks), and nothing at the top: the partition's views, the top's layout and
+flat timing were not made again. Runs c and d were stopped after their slack figures, before the constraint
+audits. The budget's reading on the layout of ``pipe_signoff_05`` was not timed at TT.
