@@ -141,6 +141,13 @@ Worst slack in ps from the timing group, all three modes. Capture equals func in
      - +11.2
      - +0.6
      - +0.2
+   * - f, as e at 8 threads
+     - +1.5
+     - +1.4
+     - +2.7
+     - +25.0
+     - +4.3
+     - +12.1
 
 Layout e passes every check of sign-off's timing group (slack 54 of 54, sdc 32 of 32, clocks 24 of 24), with
 the budget in all three modes. The early run on the placed partition passes with the new file too. It is thin:
@@ -154,9 +161,16 @@ setup keeps +1.5 ps at SS on ``ans_in_data[49]`` and hold +0.2 ps at TT in shift
 driver copies, 55 hold buffers of the repair and one of the rule) and resizes cells about 150 times. No path
 between registers missed in any run.
 
-The final stage of these layouts ran at 4 threads, where the partition's layouts are made at 8. The repair
-depends on the thread count, so the stage must be run again at 8 and timed before the layout is used. The
-pending row of the spread budget stays until a whole run of the partition passes on such a layout.
+The final stage of layouts a to e ran at 4 threads, where the partition's layouts are made at 8. Layout f is
+the final stage again at 8 threads, on the routed layout of release 1.0 (``pipe_release_02``), as ``make
+pipe-final`` builds it. The repair made the same two driver copies and the same hold buffer, and the router
+reported no violation. Its timing group passes with the budget in all three modes, and the thinnest margins
+moved into func and capture (setup +1.5 ps at SS, hold +1.4 ps at FF)::
+
+    PASS  slack        54 of 54 items passed, 749 s
+
+The partition's whole run on this layout, its views and the top built on them are judged by ``make
+signoff`` (see the run table), which also runs flat timing and the group spread check.
 
 Not run
 -------
