@@ -145,9 +145,9 @@ Worst slack in ps from the timing group, all three modes. Capture equals func in
      - +1.5
      - +1.4
      - +2.7
-     - +25.0
-     - +4.3
-     - +12.1
+     - +11.2
+     - +0.6
+     - +0.2
 
 Layout e passes every check of sign-off's timing group (slack 54 of 54, sdc 32 of 32, clocks 24 of 24), with
 the budget in all three modes. The early run on the placed partition passes with the new file too. It is thin:
@@ -164,10 +164,13 @@ between registers missed in any run.
 The final stage of layouts a to e ran at 4 threads, where the partition's layouts are made at 8. Layout f is
 the final stage again at 8 threads, on the routed layout of release 1.0 (``pipe_release_02``), as ``make
 pipe-final`` builds it. The repair made the same two driver copies and the same hold buffer, and the router
-reported no violation. Its timing group passes with the budget in all three modes, and the thinnest margins
-moved into func and capture (setup +1.5 ps at SS, hold +1.4 ps at FF)::
+reported no violation. Its timing group passes with the budget in all three modes (8 of 8 checks, in
+``build/signoff/pipe_timing`` of that build), with the worst slack of every column equal to layout e's::
 
     PASS  slack        54 of 54 items passed, 749 s
+    PASS  clocks       24 of 24 items passed, 2168 s
+    PASS  sdc          32 of 32 items passed, 2169 s
+    figures: period_ns=1.25 setup_slack_ns=0.001536 hold_slack_ns=0.000156 timed_endpoints=57791
 
 The partition's whole run on this layout, its views and the top built on them are judged by ``make
 signoff`` (see the run table), which also runs flat timing and the group spread check.
