@@ -139,8 +139,9 @@ check-scan-targets:
 IR_OUT ?= $(CHECKS_DIR)/ir_drop
 IR_SIGNOFF_adm_pipe ?= build/signoff/adm_pipe
 IR_SIGNOFF_adm_top ?= build/signoff/adm_top
+IR_PADS_adm_top ?= build/pnr/adm_top/results/asap7/adm_top/base/bumps_NET.csv
 IR_ARGS_adm_top = --partition $(IR_OUT)/adm_pipe/summary.json --lef build/pnr/adm_pipe/views/adm_pipe.lef \
-  --sources build/pnr/adm_top/results/asap7/adm_top/base/bumps_NET.csv
+  --sources $(IR_PADS_adm_top)
 
 .PHONY: check-ir-drop
 check-ir-drop:
@@ -148,7 +149,8 @@ check-ir-drop:
 	checks/ir_drop $(LEVEL) --signoff $(IR_SIGNOFF_$(LEVEL)) --out $(IR_OUT)/$(LEVEL) --tool "$(LAYPNR) -exit" \
 	  $(IR_ARGS_$(LEVEL))
 
-# Both IR faults must fail: the partition with one short supply pin shape a rail, and inputs missing.
+# The IR faults must fail: the partition with one short supply pin shape a rail, inputs missing, and the top with
+# its first VDD pad off the die. The last needs the partition's result of check-ir-drop.
 IR_FAULTS = $(IR_OUT)/faults
 
 .PHONY: check-ir-drop-faults
@@ -164,6 +166,11 @@ check-ir-drop-faults:
 	! checks/ir_drop adm_pipe --signoff $(IR_FAULTS)/no_signoff --out $(IR_FAULTS)/missing --tool "$(LAYPNR) -exit" \
 	  > $(IR_FAULTS)/missing.log
 	grep "IR-DROP FAIL: adm_pipe, inputs missing" $(IR_FAULTS)/missing.log
+	awk 'NR == 1 {$$1 = "-100.000,"} {print}' $(subst NET,VDD,$(IR_PADS_adm_top)) > $(IR_FAULTS)/pads_VDD.csv
+	cp $(subst NET,VSS,$(IR_PADS_adm_top)) $(IR_FAULTS)/pads_VSS.csv
+	! checks/ir_drop adm_top --signoff $(IR_SIGNOFF_adm_top) --out $(IR_FAULTS)/pads --tool "$(LAYPNR) -exit" \
+	  $(subst $(IR_PADS_adm_top),$(IR_FAULTS)/pads_NET.csv,$(IR_ARGS_adm_top)) > $(IR_FAULTS)/pads.log
+	grep "VDD pad at (-100.000, .*) covers no shape" $(IR_FAULTS)/pads.log
 	@echo "IR-DROP FAULTS CAUGHT"
 
 # HAND-OFF SESSIONS
