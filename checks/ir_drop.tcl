@@ -57,13 +57,76 @@ if {$mode eq "shift"} {
   report_power
 }
 
+# BUMP PADS
+# The solver feeds every top-layer shape that a pad touches, even one that
+# only meets the pad's edge (the inner straps of the neighbouring M9 pairs at
+# the top), and it still feeds the grid from a pad that touches nothing,
+# without a warning. Each pad is therefore passed 10 nm smaller, and a pad over
+# no shape of its rail is an error.
+set dbu [$block getDbUnitsPerMicron]
+set margin 0.01
+foreach net {VDD VSS} {
+  if {![info exists ::env(IR_SOURCES)]} {
+    continue
+  }
+  set shapes {}
+  set top 0
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set level [[$box getTechLayer] getRoutingLevel]
+      if {$level > $top} {
+        set top $level
+        set shapes {}
+      }
+      if {$level == $top} {
+        lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  set pads [open [string map [list NET $net] $::env(IR_SOURCES)]]
+  set sources [open $::env(IR_OUT)/$net.pads.csv w]
+  set count 0
+  set fed 0
+  while {[gets $pads line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign [split $line ,] x y size volts
+    set size [expr {$size - 2 * $margin}]
+    set half [expr {round($size / 2.0 * $dbu)}]
+    set center_x [expr {round($x * $dbu)}]
+    set center_y [expr {round($y * $dbu)}]
+    set covered 0
+    foreach shape $shapes {
+      lassign $shape x_min y_min x_max y_max
+      if {$x_min < $center_x + $half && $x_max > $center_x - $half
+          && $y_min < $center_y + $half && $y_max > $center_y - $half} {
+        incr covered
+      }
+    }
+    if {$covered == 0} {
+      error "ir_drop: the $net pad at ([string trim $x], [string trim $y]) covers no shape of the net on its top layer"
+    }
+    puts $sources [format "%.3f, %.3f, %.3f, %s" $x $y $size [string trim $volts]]
+    incr count
+    incr fed $covered
+  }
+  close $pads
+  close $sources
+  puts "IR pads $net $count on $fed shapes"
+}
+
 # DROP PER RAIL
 set_pdnsim_net_voltage -net VDD -voltage $::env(IR_VOLTAGE)
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
   set sources {}
   if {[info exists ::env(IR_SOURCES)]} {
-    set sources [list -vsrc [string map [list NET $net] $::env(IR_SOURCES)]]
+    set sources [list -vsrc $::env(IR_OUT)/$net.pads.csv]
   }
   analyze_power_grid -net $net {*}$sources -voltage_file $::env(IR_OUT)/$net.voltage.csv
 }
