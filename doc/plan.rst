@@ -473,7 +473,7 @@ capture           test_mode 1,           ``clk`` 1.25 ns                        
 * In shift the scan flops' D checks and the macros' input checks are still timed. A functional path from group ``k`` to group ``k+1`` then has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func. Each view's banks and pipeline are kept in one group, so such paths are few.
 * In capture every group takes ``clk``, so the scan enable, scan input and clock gate test paths are timed at 1.25 ns, with the scan ports at 40% of the core period.
 
-The stagger groups of a partition hold these units, with the scan flops of each in the final netlist of ``pipe_signoff_05``:
+The stagger groups of a partition hold these units, with the scan flops of each in the final netlist of ``pipe_release_02``:
 
 =====  ==========================================================================================================================================  =====  =====
 group  units                                                                                                                                       flops  share
@@ -571,12 +571,12 @@ The shift figure takes the 80 macros at 0.1 mW and the logic at the functional f
 Both figures are estimates, replaced by the power of the workload's and of the shift simulation's activity once a layout exists.
 Over the partition area the peak functional density is about 2.5 W/mm2.
 
-The own IR checks on the outputs of ``pipe_signoff_05`` and ``top_signoff_02`` measured these, with each cell's power at the ``workload`` run's activity at SS on extracted parasitics and the memories at the figures above, so they remain estimates:
+The own IR checks on the outputs of ``pipe_release_02`` and ``top_release_01`` measured these, with each cell's power at the ``workload`` run's activity at SS on extracted parasitics and the memories at the figures above, so they remain estimates:
 
 =========================  ====================================  ================  =============
 case                       each partition                        top's own cells   total
 =========================  ====================================  ================  =============
-peak functional            25.6 mW, of which 7.2 mW logic        14.1 mW           218.9 mW
+peak functional            25.6 mW, of which 7.2 mW logic        14.2 mW           219.0 mW
 peak shift                 8.6 mW                                15.8 mW           84.5 mW
 =========================  ====================================  ================  =============
 
@@ -584,7 +584,7 @@ A partition is one load to the top's grid, and both IR checks of the top take it
 Our own check counts each partition at its own figures above.
 Sign-off counts each partition at the power of the partition's own sign-off run, with its cells at the workload's activity and its memories at the power of their Liberty views.
 In runs ``pipe_signoff_03`` and ``pipe_signoff_04`` the specification's 18.4 mW was still added to the memories' Liberty power, so each partition counted 65.6 mW, of which 58.4 mW was memories. With that the top's drop read 5.19% (VDD) and 5.75% (VSS) in run ``top_route_01``.
-The limits now leave the memories at their Liberty power alone. In the power report of ``pipe_signoff_05`` that is 40.0 mW for the ten memories against the specification's 18.4 mW, so each partition counts 47.2 mW at sign-off, 7.2 mW of it logic.
+The limits now leave the memories at their Liberty power alone. In the power report of ``pipe_release_02`` that is 40.0 mW for the ten memories against the specification's 18.4 mW, so each partition counts 47.2 mW at sign-off, 7.2 mW of it logic.
 The kit's memories have abstract views, and their power is only what their Liberty views state, so every power and IR figure of either level is an estimate.
 A trial with each partition at 26.4 mW, the specification's 18.4 mW plus 8.0 mW of logic, and the bump array centred on the die read 2.03% (VDD) and 1.92% (VSS) on an earlier layout of the top.
 
@@ -624,14 +624,14 @@ The VDD bump rows lie 17.6 and 21.5 um from the centre lines of the two partitio
 Each partition strap is joined to every M8 strap that crosses it by a stack of 24 cuts a level (8 rows of 3).
 The M6 landing of a stack may be at most 640 nm tall (M6.W.2), which holds 8 rows of cuts at the V6 pitch of 78 nm (600 nm).
 Over the partitions these landings take about 11 of every 39 M6 tracks (28%) and, as before, about 9 of every 34 M7 tracks (26%) under the partition straps.
-That leaves about 3,300 M6 tracks over the two partition rows for the through bus (512) and the crossbar, and in run ``top_signoff_02`` the top routes with no gcell edge short of tracks and no router violation.
+That leaves about 3,300 M6 tracks over the two partition rows for the through bus (512) and the crossbar, and the top's global route, made for run ``top_signoff_02`` and kept in release 1.0, leaves no gcell edge short of tracks. Run ``top_release_01`` finds no router violation.
 The top's own M5 straps in the spine and channels keep stacks of 2 rows, since their cells draw little and the crossbar needs the spine's M6 tracks.
 
 ======================================================  ================  ================
 sign-off ``ir``, partitions at 47.2 mW                  VDD               VSS
 ======================================================  ================  ================
 2.0 um straps, 2-row stacks, bumps from 25 um, trial    3.75% (23.6 mV)   4.15% (26.1 mV)
-this grid, run ``top_signoff_02``                       1.88% (11.8 mV)   1.74% (11.0 mV)
+this grid, run ``top_release_01``                       1.88% (11.8 mV)   1.74% (11.0 mV)
 ======================================================  ================  ================
 
 Both rows are estimates, because the partitions' 47.2 mW rests on the memories' Liberty power.
