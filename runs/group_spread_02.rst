@@ -172,13 +172,86 @@ reported no violation. Its timing group passes with the budget in all three mode
     PASS  sdc          32 of 32 items passed, 2169 s
     figures: period_ns=1.25 setup_slack_ns=0.001536 hold_slack_ns=0.000156 timed_endpoints=57791
 
-The partition's whole run on this layout, its views and the top built on them are judged by ``make
-signoff`` (see the run table), which also runs flat timing and the group spread check.
+Whole runs and the top
+----------------------
+
+``make signoff`` then ran from a clean checkout of ``144b51e`` (the budget in, layout f), with an empty build
+folder. The partition's layout came out byte for byte as layout f, and its whole run passed (``SIGNOFF PASS
+adm_pipe: 28 passed``, 28 minutes at 10 threads), with setup +1.5 ps and hold +0.16 ps, IR 0.176 % and 0.254 %,
+mutants 29 of 30 and 19 of 20.
+
+The top was built again on the partition's new views, which differ from release 1.0's by at most 0.25 ps in the
+group clock pins' insertion, and it came out a different layout. Its placement repair ended at +28.6 ps in the
+flow's reading where release 1.0's ended at -59.5 ps, but its routed reading was -128.7 ps with a total of
+-9,090 ps (release 1.0: -106.1 ps and -597 ps), and the route repair gave up on it::
+
+    [INFO RCX-0910] Routed: setup slack -128.747, total -9089.520, hold slack -34.075, pins at or over limits 49.
+    [INFO RCX-0970] The rounds end short of the target (setup), since setup is too far from its target for new wires to pay.
+
+The top's sign-off run was stopped after its timing group, which failed on setup at SS in all three modes::
+
+    FAIL  slack        51 of 54 items passed, 1020 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode at SS
+     - worst setup
+     - path
+   * - func, capture
+     - -110.7 ps (5 endpoints)
+     - ``u_xbar_crd.g_source[1].u_buffer.dest_count[3][0]`` to ``u_xbar_crd.g_source[5].u_buffer.leaving[4]``
+   * - shift
+     - -24.6 ps
+     - ``u_pipe2`` (``shift_ph3``) to ``u_xbar_req.g_source[2].u_buffer.entry_data[1][8]``
+
+Hold passed at every corner (+7.2 ps at FF). The worst path runs between the crossbar registers of the top's clock
+groups 1 and 3. Group 1 clocks its launch 91 ps later than group 3 clocks its capture, about as in release 1.0
+(115 ps), but its data path took 1.24 ns against release 1.0's shorter one, through a few slow cells with long
+wires (an ``AO21x1`` and an ``AO32x1`` each driving 15.7 fF at a slew of 0.2 ns).
+
+A route repair that routes a round for any gain (``-all_gains`` and ``-more_rounds`` on the first call of
+``tools/route_repair_top.tcl``), tried on the same top, brought the flow's reading from -128.7 ps to -45.6 ps
+(total -214 ps), and the final stage read -46.6 ps. The flow's worst ends are the partitions' ``scan_en`` pins,
+which its single constraint set leaves free and sign-off's modes hold by case analysis. Sign-off's timing group
+on that layout (``--only timing -j 4``) passes, with the crossbar paths repaired::
+
+    PASS  slack        54 of 54 items passed, 1260 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - top on the new views
+     - setup SS, func and capture
+     - setup SS, shift
+     - hold FF
+     - hold TT
+   * - flow's route repair
+     - -110.7
+     - -24.6
+     - +7.2
+     - +12.7
+   * - repair for any gain
+     - +71.6
+     - +86.2
+     - +7.2
+     - +12.8
+
+Flat timing (``checks/flat_timing`` on the partition's whole run and the top's timing run) passed in five of its
+six sessions on that layout: setup +21.2 ps at SS in func and capture and +30.4 ps in shift, hold +24.1 ps at SS
+and +7.2 ps at FF in func and capture. The shift session at FF was ended by the kernel for memory while the top's
+sign-off ran beside it, so the check failed and shift at FF has no flat figure.
+
+The hook's change and the budget stand on branch ``trial/spread-budget-top``. The top's whole run (DRC, IR,
+mutants, levels) and the group spread check were not run on that layout, nor was ``make signoff`` from a clean
+checkout, so main went back to the flow of release 1.0 (``553d415``) and the row stays pending with these
+figures.
 
 Not run
 -------
 
-Only the timing group of sign-off ran on these layouts, not the partition's whole run (DRC, LVS, equivalence,
-antennas, power and IR among its checks), and nothing at the top: the partition's views, the top's layout and
-flat timing were not made again. Runs c and d were stopped after their slack figures, before the constraint
-audits. The budget's reading on the layout of ``pipe_signoff_05`` was not timed at TT.
+On layouts a to e only the timing group of sign-off ran. Runs c and d were stopped after their slack figures,
+before the constraint audits. The budget's reading on the layout of ``pipe_signoff_05`` was not timed at TT. The
+top on the new views with the flow's route repair was stopped after its timing group failed, so its DRC, IR,
+mutants and the project's own checks did not run on it. The top with the repair for any gain had its timing group
+and flat timing only.
