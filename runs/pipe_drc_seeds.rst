@@ -356,3 +356,252 @@ mended GDS, among them the egress threshold memory, whose pin edge the deck saw 
 to 24.1 minutes at two threads, so draws ran until the time set aside for them ended. Markers were counted in the
 windows only, and no run covered the whole die. The first draw of seed 15 was stopped from outside after 13
 minutes and left no report, and seed 15 was drawn again.
+
+Draws on the layout of ``e5f18af``
+----------------------------------
+
+The partition was built again at ``e5f18af``, whose final stage repairs the group clock spread, at the flow's eight
+threads (GDS sha256 ``a30fd023456aa767...``, DEF ``7d04dd36c8f448f8...``). The die, the GDS outline and the boxes
+of the ten memories are those of the mended GDS, so the 150 squares and the memories in them are unchanged. We
+drew windows on this layout with the command above at two threads, in a clone at ``e5f18af``.
+
+A seed draws the same squares on both layouts. Seeds 7 to 16 and the release run's draw placed their 36 windows on
+exactly the squares they used on the mended GDS (three of them in another order), and drew the same memories.
+
+Each seed was screened on its draw before it was run to the end. A run writes its 36 window files 1.3 to 3.0
+minutes after it starts, before the deck runs on them. Once the deck's first command file appeared, we paused the
+run and placed its window files on the squares with the functions of ``checks/drc_windows`` (a scratch script,
+not in the repository). Then:
+
+- a run whose windows held only memories already inside a window of a seed run fully on this layout (or running)
+  was stopped after its draw,
+- a run that added a memory was resumed and ran to the end.
+
+Seed 36 added a memory while seed 29 held the one full run allowed beside the top's sign-off, so it was stopped
+after its draw and run again from the start when seed 29 ended. It drew the same windows again. For all seven full runs
+the check below placed the windows on the squares found by the screen, in the same order. We tried 54 draws, in
+the order seeds 17 to 40, seeds 7 to 16, the release run's draw and seeds 41 to 59. Screening ended at seed 59,
+after seed 52 had added the last memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - memories inside
+     - markers, judged / stock
+     - verdict
+     - minutes
+   * - 17
+     - 36 of 150
+     - ingress thresholds, egress bank 0 (at the pin edge), egress bank 1
+     - 0 / 28,736
+     - pass
+     - 23.8
+   * - 19
+     - 36 of 150
+     - ingress thresholds (at the pin edge), egress bank 3 (at the pin edge)
+     - 0 / 28,328
+     - pass
+     - 19.9
+   * - 20
+     - 36 of 150
+     - ingress thresholds (at the pin edge), egress banks 1 and 2 (both at the pin edge)
+     - 0 / 27,633
+     - pass
+     - 20.3
+   * - 21
+     - 36 of 150
+     - ingress thresholds (twice, once at the pin edge), egress bank 3, ingress bank 1 (both at the pin edge)
+     - 0 / 27,527
+     - pass
+     - 20.4
+   * - 29
+     - 36 of 150
+     - ingress thresholds (twice, once at the pin edge), egress bank 3, egress thresholds, ingress bank 3 (all
+       three at the pin edge)
+     - 0 / 26,913
+     - pass
+     - 20.7
+   * - 36
+     - 36 of 150
+     - ingress thresholds, ingress bank 0, egress bank 2 (both at the pin edge)
+     - 0 / 27,628
+     - pass
+     - 22.9
+   * - 52
+     - 36 of 150
+     - ingress thresholds, ingress banks 2 and 3 (all three at the pin edge)
+     - 0 / 27,747
+     - pass
+     - 20.8
+
+The minutes are those of the report's drc check. They include the pause for the screen, under a minute, except
+at seed 36. The other 47 draws were stopped after their draw, because each held only memories that a full run
+already held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories inside the draw
+     - seeds stopped after their draw
+   * - none
+     - 43, 45, 54
+   * - ingress thresholds
+     - 11, 12, 13, 15, 16, 18, 24, 27, 28, 30, 31, 33, 35, 38, 41, 42, 46, 47, 50, 51, 55, 57, release run's draw
+   * - ingress thresholds, ingress bank 1
+     - 10
+   * - ingress thresholds, ingress banks 0 and 1
+     - 7, 9, 58
+   * - ingress thresholds, egress bank 1
+     - 8, 37, 48
+   * - ingress thresholds, egress bank 2
+     - 32, 44
+   * - ingress thresholds, egress bank 3
+     - 23, 39, 53
+   * - ingress thresholds, egress banks 2 and 3
+     - 25, 26
+   * - ingress thresholds, egress banks 0 and 2
+     - 34
+   * - ingress thresholds, ingress banks 0 and 1, egress bank 0
+     - 56
+   * - egress bank 1
+     - 49
+   * - egress bank 2
+     - 14
+   * - egress bank 3
+     - 22
+   * - egress banks 1 and 2
+     - 40
+   * - egress bank 3, ingress bank 0
+     - 59
+
+The window listing over the seven full runs, with this layout's DEF and GDS, passes:
+
+.. code-block:: text
+
+   $ checks/drc_windows seed17 seed19 seed20 seed21 seed29 seed36 seed52 \
+       --def build/pnr/adm_pipe/final/adm_pipe.def --gds build/pnr/adm_pipe/final/adm_pipe.gds
+   DRC-WINDOWS PASS: 10 of 10 memories under a window in 7 runs, 10 at their pin edge
+
+On the mended GDS's DEF and GDS it refuses the same runs (``the run read another DEF than
+.../adm_pipe.def``, exit 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - type
+     - inside a window at
+     - pin edge inside at
+   * - ingress thresholds
+     - ``fakeram7_128x64``
+     - every full run
+     - seeds 19, 20, 21, 29, 52
+   * - egress bank 0
+     - ``fakeregfile_64x64``
+     - seed 17
+     - seed 17
+   * - egress bank 1
+     - ``fakeregfile_64x64``
+     - seeds 17, 20
+     - seed 20
+   * - egress bank 2
+     - ``fakeregfile_64x64``
+     - seeds 20, 36
+     - the same
+   * - egress bank 3
+     - ``fakeregfile_64x64``
+     - seeds 19, 21, 29
+     - the same
+   * - egress thresholds
+     - ``fakeram7_256x32``
+     - seed 29
+     - seed 29
+   * - ingress bank 0
+     - ``fakeregfile_32x46``
+     - seed 36
+     - seed 36
+   * - ingress bank 1
+     - ``fakeregfile_32x46``
+     - seed 21
+     - seed 21
+   * - ingress bank 2
+     - ``fakeregfile_32x46``
+     - seed 52
+     - seed 52
+   * - ingress bank 3
+     - ``fakeregfile_32x46``
+     - seeds 29, 52
+     - the same
+
+Two memories were reached only at a window's edge. Seed 29's window on column 9, line 8 (y 79.489 to 89.428 um)
+holds the top 2.35 um of the egress threshold memory (y 39.84 to 81.84 um) and 1.8 um of its pin edge. Seed 52's
+window on line 9 (y 89.428 to 99.367 um) holds the lowest 0.73 um of ingress bank 2 (y 98.64 to 115.44 um) and
+0.63 um of its pin edge. Of the 1,944 windows of the 54 draws, these are the only two in column 9 between lines 4
+and 11, so the rest of both memories has never been under a window. Columns 0 and 9 got 65 and 60 windows, against about 194 a column for an even draw.
+
+No draw on this layout has a judged marker. The stock markers on a memory are all M4.S.3 at the pin edges of the
+two ``fakeram7`` types. At the ingress threshold memory there were 8 (seed 19), 26 (seeds 20 and 52) and 32
+(seeds 21 and 29), in the adjacent-track pairs described above. At the egress threshold memory (placed ``N``, pin
+edge at x = 84.088 um) seed 29 found one pair, at x = 84.112 um (y 81.264 to 81.288) and x = 84.136 um (y 81.312
+to 81.336). In the GDS an M4 supply strap of the memory's cell (x 84.136 to 92.4 um, y 81.312 to 81.408) ends
+48 nm from the pin edge, and the pin square on the track below it (x 84.088 to 84.112 um, y 81.264 to 81.288) is
+met by a routed wire of adm_pipe, so the two tips are 24 nm apart. This is the pattern of the ingress threshold
+memory, mirrored. No marker lies on a ``fakeregfile`` memory.
+
+The top's release run ``top_release_01`` read the mended partition GDS, not this layout. Its listing, made as
+``make check-drc-windows-top`` makes it (284 of 1,419 windows, 0 judged and 323,289 stock markers), gives the
+figures of ``top_gds_01``: 53 of the 80 memories inside a window, 29 at their pin edge, the same 27 never, and every memory
+of the partition inside a window in at least one copy. The egress threshold memory's pin edge is inside in
+``u_pipe1``, ``u_pipe3``, ``u_pipe4`` and ``u_pipe6``.
+
+Not checked here: the 47 draws stopped after their draw were not run through the deck, so their windows' markers
+are unknown. Most of the egress threshold memory and of ingress bank 2 has not been under a window. Markers were
+counted in the windows only, and no run covered the whole die. The top has not been drawn with this layout of the
+partition.
+
+Seeds 17, 29 and 52 on the mended GDS
+-------------------------------------
+
+Main went back to the mended GDS of release 1.0 (``553d415``), and a seed draws the same squares on both layouts,
+so the three seeds that added the missing memories above were run on the mended GDS (sha256
+``d404bd89ef469a13...``, DEF ``722e7d317d8ad7da...``, the inputs named in each run's report) with the same command,
+two at a time at two threads. Each ran through the deck, and none was screened or stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - judged / stock markers
+     - memories inside
+     - minutes
+   * - 17
+     - 36 of 150
+     - 0 / 28,721
+     - egress banks 0 and 1, ingress thresholds
+     - 22
+   * - 29
+     - 36 of 150
+     - 0 / 26,913
+     - egress bank 3, egress thresholds, ingress bank 3, ingress thresholds
+     - 22
+   * - 52
+     - 36 of 150
+     - 0 / 27,744
+     - ingress banks 2 and 3, ingress thresholds
+     - 21
+
+Over the release run and seeds 7 to 17, 29 and 52, the listing passes:
+
+.. code-block:: text
+
+   $ checks/drc_windows build/signoff/adm_pipe seed7 ... seed16 seed17 seed29 seed52
+   DRC-WINDOWS PASS: 10 of 10 memories under a window in 14 runs, 10 at their pin edge
+
+Every draw passed the deck with no judged marker. The stock markers on the memories are the M4.S.3 pairs at the
+threshold memories' pin edges described above (33, 83 and 70 M4.S.3 markers in the three windows sets, over the
+whole draw). Seed 52 also holds one GATE.ACTIVE.S.4 marker, a stock rule, away from the memories. As on the
+other layout, egress thresholds and ingress bank 2 were reached only at a window's edge (2.35 um and 0.73 um of
+the memory), so most of those two memories has still not been under a window.
