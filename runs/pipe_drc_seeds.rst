@@ -601,7 +601,6 @@ Over the release run and seeds 7 to 17, 29 and 52, the listing passes:
    DRC-WINDOWS PASS: 10 of 10 memories under a window in 14 runs, 10 at their pin edge
 
 Every draw passed the deck with no judged marker. The stock markers on the memories are the M4.S.3 pairs at the
-threshold memories' pin edges described above (33, 83 and 70 M4.S.3 markers in the three windows sets, over the
-whole draw). Seed 52 also holds one GATE.ACTIVE.S.4 marker, a stock rule, away from the memories. As on the
+threshold memories' pin edges described above (33, 83 and 70 M4.S.3 markers in all of the three draws). Seed 52 also holds one GATE.ACTIVE.S.4 marker, a stock rule, away from the memories. As on the
 other layout, egress thresholds and ingress bank 2 were reached only at a window's edge (2.35 um and 0.73 um of
 the memory), so most of those two memories has still not been under a window.
