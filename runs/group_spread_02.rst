@@ -237,15 +237,15 @@ on that layout (``--only timing -j 4``) passes, with the crossbar paths repaired
      - +7.2
      - +12.8
 
-Flat timing (``checks/flat_timing`` on the partition's whole run and the top's timing run) passed in five of its
-six sessions on that layout: setup +21.2 ps at SS in func and capture and +30.4 ps in shift, hold +24.1 ps at SS
-and +7.2 ps at FF in func and capture. The shift session at FF was ended by the kernel for memory while the top's
-sign-off ran beside it, so the check failed and shift at FF has no flat figure.
+Flat timing (``checks/flat_timing`` on the partition's whole run and the top's timing run) passes on that layout
+in all three modes at SS and FF: setup +21.2 ps at SS in func and capture and +30.4 ps in shift, hold +24.1 ps at
+SS and +7.2 ps at FF. The shift session at FF was first ended by the kernel for memory while another top's
+sign-off ran beside it (that check failed), and passed alone afterwards (``--modes shift --corners FF``, hold
++7.2 ps). The group spread check on the same run passes, 5.9 to 6.3 ps at SS and 3.3 to 3.8 ps at FF against 8 ps.
 
 The hook's change and the budget stand on branch ``trial/spread-budget-top``. The top's whole run (DRC, IR,
-mutants, levels) and the group spread check were not run on that layout, nor was ``make signoff`` from a clean
-checkout, so main went back to the flow of release 1.0 (``553d415``) and the row stays pending with these
-figures.
+mutants, levels) was not run on that layout, nor was ``make signoff`` from a clean checkout, so main went back to
+the flow of release 1.0 (``553d415``) and the row stays pending with these figures.
 
 Not run
 -------
@@ -253,5 +253,5 @@ Not run
 On layouts a to e only the timing group of sign-off ran. Runs c and d were stopped after their slack figures,
 before the constraint audits. The budget's reading on the layout of ``pipe_signoff_05`` was not timed at TT. The
 top on the new views with the flow's route repair was stopped after its timing group failed, so its DRC, IR,
-mutants and the project's own checks did not run on it. The top with the repair for any gain had its timing group
-and flat timing only.
+mutants and the project's own checks did not run on it. The top with the repair for any gain had its timing group,
+flat timing and the group spread check only.
