@@ -215,4 +215,5 @@ Not done
 
 - No sign-off run. The comparison read the outputs of ``top_release_01``.
 - The meshing difference was not isolated, and shift has no sign-off figure to compare with.
-- The figures of the own check in the README and the integration notes are still the committed check's.
+- The corrected check's figures were then taken into the README, the integration notes and the IR maps in
+  ``runs/`` from ``make signoff``'s run on ``553d415`` (``runs/make_signoff_01.rst``), which gave the figures above.
