@@ -225,7 +225,7 @@ These survivors remain, and no test was added for them:
 
 With the cases in place, sign-off's check of the partition caught 29 of 30 mutants over all modules and 19 of 20 in control logic, against 27 and 18 before. The inverted write clock and the threshold macro's enable survive, and one more memory enable in shift was set aside by the check.
 The cases add about 1 s to the twelve runs, most of it in ``pool`` (0.6 s) and ``bypass`` (0.3 s), and sign-off's bench job at the top gave 11.0 s for all twelve on a loaded machine.
-The top's check in the release run (``top_release_01``, commit ``a7a66ad``) caught 27 of 30 mutants over all modules and 20 of 20 in control logic, against 25 and 19 before, with the draw unchanged. Mutants 19 and 24 (register file enables in shift) and 104 now fail ``test_mode``, and 16 and 91 hang in ``rules``. Mutant 13, the threshold macro's enable in shift, survived, although the bound form of the check counted 5 enables with it. Sign-off writes the macros' models in the order of their names, and at that commit the package came with the 32x46 register file's model, so the two single-port memories' models were read before it and their check was left out. A later commit (``cf9b5a2``) lists the package, guarded against a second definition, with every model, and with every threshold macro's block removed the run then counted 100 to 107 enables at seeds 1 to 3. Mutants 17 and 20 change only values held during reset, as described below.
+The top's check in the release run (``top_release_01``, commit ``a7a66ad``) caught 27 of 30 mutants over all modules and 20 of 20 in control logic, against 25 and 19 before, with the draw unchanged. Mutants 19 and 24 (register file enables in shift) and 104 now fail ``test_mode``, and 16 and 91 hang in ``rules``. Mutant 13, the threshold macro's enable in shift, survived, although the bound form of the check counted 5 enables with it. Sign-off writes the macros' models in the order of their names, and at that commit the package came with the 32x46 register file's model, so the two single-port memories' models were read before it and their check was left out. A later commit (``cf9b5a2``) lists the package, guarded against a second definition, with every model, and with every threshold macro's block removed the run then counted 100 to 107 enables at seeds 1 to 3. In ``top_signoff_03`` (``make signoff`` on ``553d415``) mutant 13 was caught, and the top's check caught 28 of 30 and 20 of 20 with the draw unchanged. Mutants 17 and 20 change only values held during reset, as described below.
 
 Sign-off
 --------

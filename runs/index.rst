@@ -258,3 +258,53 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 0 (router's check)
      - 6,590 (flow's design area, +5 um2)
+   * - ``group_spread_02`` (top)
+     - adm_top
+     - 5962199
+     - the top built again to GDS on the views of the partition with the spread budget, with the flow's route repair and with a repair for any gain; sign-off timing, flat timing and group spread only
+     - -110.7 (sign-off); +71.6 with the repair for any gain
+     - -9,356; -224 (flow, final stage)
+     - +7.2 (sign-off, both)
+     - 362 tracks of reserved capacity, no edge short
+     - not run
+     - not read
+   * - ``ir_compare_01``
+     - adm_top
+     - 5962199
+     - the own IR check against sign-off's on the outputs of ``top_release_01``; bump pads corrected
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - not read
+   * - ``pipe_drc_seeds`` (seeds 17, 29, 52)
+     - adm_pipe
+     - 5962199
+     - DRC alone on the GDS of release 1.0, seeds 17, 29 and 52; on the layout of ``e5f18af``, 54 draws screened and seven run
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 judged in every draw run; every memory inside a window
+     - not read
+   * - ``pipe_signoff_06``
+     - adm_pipe
+     - 5962199
+     - ``make signoff`` from a clean checkout of ``553d415``, whole run, SIGNOFF PASS (``runs/make_signoff_01.rst``)
+     - +3.9 (sign-off)
+     - 0
+     - +1.7 (sign-off)
+     - not read
+     - 0 on 36 of 150 windows
+     - 6,585
+   * - ``top_signoff_03``
+     - adm_top
+     - 5962199
+     - the same, second level, SIGNOFF PASS, layout of release 1.0 rebuilt exactly
+     - +7.4 in func and capture, +0.8 in shift (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - not read
+     - 0 on 284 of 1,419 windows
+     - 7,743

@@ -37,15 +37,15 @@ adm_top,bench_three_to_one_burst_milli,1000
 adm_top,bench_three_to_one_milli,1000
 adm_top,bench_throughput_milli,1000
 adm_top,bench_uniform_milli,1000
-adm_top,cell_area_um2,7692.04
+adm_top,cell_area_um2,7743.09
 adm_top,core_area_um2,139633
 adm_top,die_area_um2,139633
 adm_top,excepted_endpoints,1288
 adm_top,exceptions,4
-adm_top,hold_slack_ns,0.00515
+adm_top,hold_slack_ns,0.007651
 adm_top,period_ns,1.25
-adm_top,power_mw,392.102
-adm_top,setup_slack_ns,0.000986
+adm_top,power_mw,392.159
+adm_top,setup_slack_ns,0.000792
 adm_top,synth_cells,41896
 adm_top,timed_endpoints,45473
-adm_top,wire_length_um,1.75692e+06
+adm_top,wire_length_um,1.75783e+06
