@@ -216,7 +216,7 @@ sum         1.06% of 3%               0.54% of 3%                       2.06% (V
 ==========  ========================  ================================  ========================================================
 
 The own check's figures come from its runs on the outputs of ``pipe_release_02`` and ``top_release_01`` (release 1.0), the top's with the check as corrected in ``f0534ff``, in which each bump pad feeds only the M9 straps it covers (``runs/ir_compare_01.rst``). The top's VDD figures are 0.585% in func and 0.361% in shift.
-Before that fix the top read 0.619% in func and 0.403% in shift, and these are the figures of the top's IR report in the hand-off views of release 1.0 and of the maps ``runs/ir_LEVEL_MODE.png`` (``make ir-maps``). The fix leaves the powers and the partition's figures unchanged.
+Before that fix the top read 0.619% in func and 0.403% in shift. The top's IR report in the hand-off views and the maps ``runs/ir_LEVEL_MODE.png`` (``make ir-maps``) were made again with the corrected check from the outputs of ``make signoff`` on ``553d415``, whose layouts are those of release 1.0 (``runs/make_signoff_01.rst``). The fix leaves the powers and the partition's figures unchanged.
 The top's sign-off figure counts each partition at 47.2 mW, the power of the partition's own sign-off run with the memories at their Liberty power, fed at one line across the partition's centre. Its basis is given in *Creedite-ADM plan*, Power and IR drop.
 
 Hand-off views
