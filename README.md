@@ -16,39 +16,51 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`, 
 ## Status
 
 Release 1.0 is declared at commit `a7a66ad`. Both levels pass the sign-off command's release run there
-(`pipe_release_02` and `top_release_01`, SIGNOFF PASS). The design is still not signed off in full,
-since the rows of `signoff/pending` listed under Open below stay open, and `make signoff` was not run as one
-command from a clean checkout (its steps were run on the build of this state). The figures below come from RTL
-`5962199` and the flow and bench of commit `a7a66ad`, in the runs named in the last column of the table. The
-picture above is of the top of that commit, made by `make top-final-picture`.
+(`pipe_release_02` and `top_release_01`, SIGNOFF PASS). `make signoff` then ran as one command from a clean
+checkout of `553d415` with an empty build folder (`pipe_signoff_06`, `top_signoff_03`, `runs/make_signoff_01.rst`).
+It rebuilt the layouts of release 1.0 exactly (the same DEFs, and GDS files that differ only in their time stamps),
+gave SIGNOFF PASS at both levels, and the own checks that had ended when this was written passed (flat timing and
+the group clock spread were still running; `runs/make_signoff_01.rst`). `make handoff` and `make handoff-check`
+then passed in that checkout. The design is still not signed off in full, since the rows of `signoff/pending` listed under Open
+below stay open. The figures below come from RTL `5962199` and the flow of release 1.0, in the runs named in the
+last column of the table. The picture above is of that top, made by `make top-final-picture`.
 
 RTL freeze is declared at commit `c746436`. Later RTL changes need a reason from a report, a review or a failing
 test, and the commit that makes one names it (`a7a6ab1`, `5962199`).
 
-Runs of release 1.0:
+Runs of release 1.0 and of `make signoff`:
 
 | run | command | commit | verdict |
 |---|---|---|---|
 | `pipe_release_02` | `signoff run signoff/adm_pipe.toml --release -j 3 --out build/signoff/adm_pipe_rel` | `a7a66ad` | SIGNOFF PASS, 29 passed |
 | `top_release_01` | `signoff run signoff/adm_top.toml --release -j 10` | `a7a66ad` | SIGNOFF PASS, 30 passed |
 | own checks | the steps of `checks/run_signoff` on the outputs of both release runs | `a7a66ad` | all pass, flat timing included |
+| `pipe_signoff_06` | `make signoff SIGNOFF_CORES=10` from a clean checkout, first level | `553d415` | SIGNOFF PASS, 28 passed |
+| `top_signoff_03` | the same, second level | `553d415` | SIGNOFF PASS, 29 passed |
+| own checks | the same, the project's checks on both runs' outputs | `553d415` | scan, four-state, layout targets and IR pass; flat timing and group spread see the record |
 
 The two release runs ran side by side, so the top's `levels` check read the partition's release run of commit
-`c3ebb86` (`pipe_release_01`), which has the same GDS and RTL. The partition's run of `a7a66ad` was written to its
-own folder and moved to `build/signoff/adm_pipe` once the top's run had ended. Later commits change the bench's
-model lists (`cf9b5a2`, see Open), the DRC window listing and the IR map pictures (own scripts outside the sign-off
-command), records and documents. CI (`.ci/run` with an empty HOME) passed on a fresh clone of `cf9b5a2`, 16 of 16
-steps.
+`c3ebb86` (`pipe_release_01`), which has the same GDS and RTL. In `make signoff` the levels ran one after the other,
+and the top's `levels` check read `pipe_signoff_06`. Commits after `a7a66ad` change the bench's model lists
+(`cf9b5a2`, with which the top's mutants rose to 28 of 30), the own IR check's bump pads (`f0534ff`), records,
+documents and own scripts outside the sign-off command, not the layouts. CI (`.ci/run` with an empty HOME) passed
+on a fresh clone of `87cee3d`, 16 of 16 steps.
 
 Closed:
 
 - specification, design review of the plan and of the later crossbar changes, Murphi models of the reservation
   protocol and the counter engine (`make model`);
 - RTL of both levels; all twelve testbench runs pass at both levels on RTL and both netlists, with 100 % of lines
-  and branches covered; mutants are caught at both levels (partition 29 of 30 and 19 of 20, top 27 of 30 and 20
-  of 20), the top's with a check that no memory is enabled at a scan shift edge;
+  and branches covered; mutants are caught at both levels (partition 29 of 30 and 19 of 20, top 28 of 30 and 20
+  of 20 in `top_signoff_03`), the top's with a check that no memory is enabled at a scan shift edge;
 - both levels: every check of the sign-off command in all three modes at SS and FF, IR drop, LVS, DRC on the
-  windows drawn and the release bars (`pipe_release_02`, `top_release_01`);
+  windows drawn and the release bars (`pipe_release_02`, `top_release_01`), and `make signoff` from a clean
+  checkout (`pipe_signoff_06`, `top_signoff_03`);
+- DRC over the partition's memories: every one of its ten memories has lain inside a drawn window at its pin edge
+  on the release GDS, over the release run and seeds 7 to 17, 29 and 52, with no judged marker, two of them only at
+  a window's edge (`runs/pipe_drc_seeds.rst`);
+- the own IR check against sign-off's: all but 3 % (VDD) and 10 % (VSS) of the gap between the top's figures is
+  explained (`runs/ir_compare_01.rst`), and the own check's bump pads now feed only the straps they cover;
 - flat timing across the hierarchy: the top's inputs get hold against the flat reference in the final stage
   (`runs/flat_hold_01.rst`), and flat timing passes in all three modes at SS and FF on the release outputs;
 - the shift-mode port paths (a setup false path from the functional inputs in shift, backed by the scan shift
@@ -62,20 +74,19 @@ Closed:
 Open (each in `signoff/pending` where it is a row):
 
 - the partition's constraints carry no budget for its group clock spread. Two budgets missed on port paths
-  (`runs/group_spread_01.rst`). A third form passed the partition's sign-off timing on a trial layout built at
-  four threads, on branch `trial/partition-spread-budget` (`runs/group_spread_02.rst` there), and is not in
-  release 1.0;
-- DRC window coverage: 5 of the partition's 10 memories have lain inside a drawn window on the mended GDS, in the
-  release run and ten further draws, and 53 of the top's 80 in `top_gds_01` (`runs/pipe_drc_seeds.rst`); four
-  draws found stock M4.S.3 markers at one memory's pin edge, which sign-off does not judge;
-- at release 1.0 the shift-window check of the single-port memories' models was left out, because sign-off read
-  them before the package that opens the window (top mutant 13 survived for it). `cf9b5a2` lists the package with
-  every model; it is not part of the release runs;
-- the own IR check's top figure is about a third of sign-off's, and only part of the difference is explained
-  (`runs/top_signoff_02.rst`);
+  (`runs/group_spread_01.rst`). The third, source latency on the clocks with a repair after routing, passed the
+  partition's whole run, but the top built on the partition's new views missed setup at SS by 110.7 ps
+  (`runs/group_spread_02.rst`). With a route repair of the top that routes a round for any gain it passes the top's
+  timing group, flat timing in every mode at SS and FF and the group spread check, on branch
+  `trial/spread-budget-top`; its whole top run and `make signoff` with it have not run, so it is not on main;
+- DRC window coverage at the top: `top_release_01` drew windows over 53 of the 80 memories (every memory of the
+  partition in at least one copy); two of the partition's memories were reached only at a window's edge. Stock
+  M4.S.3 markers at the threshold memories' pin edges are not judged by sign-off;
 - a weakness of the flow: the clock tree script's arrival parser (`flow/scripts/clock_trees.tcl`) also takes
   `---`, which the timer prints for an edge that does not reach a pin, as a number. It stopped the tree step of a
   trial with other constraints, and is not mended here, since any change to the script rebuilds the partition;
+- the top's flow reads its own timing differently from sign-off, and a small change in the partition's views moved
+  the top's routed setup from -106 ps to -129 ps in the flow's reading (`runs/group_spread_02.rst`);
 - instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
   bank's lookups) open (`doc/design_review.rst`).
 
@@ -94,16 +105,17 @@ Open (each in `signoff/pending` where it is a row):
 | partition utilization | 54 % | 53.9 % at the floorplan, 63.1 % final | own checks |
 | group clock spread at the partitions' pins | within the partition's budget | 5.7 to 6.2 ps at SS, 3.2 to 3.5 ps at FF, budget 8 ps (the partition's constraints carry none yet) | own checks |
 | outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_release_01` |
-| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 0.619 % func, 0.403 % shift (worse rail; estimates, memories at the specification's power) | own checks |
+| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 0.794 % func, 0.468 % shift (worse rail; estimates, memories at the specification's power) | own checks |
 | static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition 0.176 % and 0.254 %; top 1.88 % and 1.74 % (estimates, memories at their Liberty power) | `pipe_release_02`, `top_release_01` |
 | coverage | 90 % of lines and branches | 100 % at both levels | `pipe_release_02`, `top_release_01` |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 27 and 20 | `pipe_release_02`, `top_release_01` |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 27 and 20 (28 and 20 in `top_signoff_03`) | `pipe_release_02`, `top_release_01` |
 | instances | 25,000 partition, 15,000 top (estimates) | 42,436 and 66,562 placed logic cells | own checks |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419 | `pipe_release_02`, `top_release_01` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels with the release bars | `pipe_release_02`, `top_release_01` |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in 13 further partition draws | `pipe_release_02`, `top_release_01`, `runs/pipe_drc_seeds.rst` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels with the release bars, and from a clean checkout by `make signoff` | `pipe_release_02`, `top_release_01`, `pipe_signoff_06`, `top_signoff_03` |
 
 "Own checks" are the project's scripts on the outputs of `pipe_release_02` and `top_release_01`
-(`runs/release_1_0.rst`).
+(`runs/release_1_0.rst`), the top's IR with the check as corrected in `f0534ff`. The same checks on the outputs of
+`pipe_signoff_06` and `top_signoff_03` gave the same figures where they had ended (`runs/make_signoff_01.rst`).
 
 ## Building
 
