@@ -77,7 +77,8 @@ The project's own checks on the two runs' outputs (``checks/run_signoff``, in th
    * - IR at 1.25 times peak, top (limit 2.5 %), corrected check
      - func 0.585 % VDD and 0.794 % VSS at 219.0 mW, shift 0.361 % and 0.468 % at 84.5 mW
    * - flat timing, all three modes at SS and FF
-     - still running when this record was written
+     - pass: setup +7.4 ps (func, capture) and +0.8 ps (shift) at SS, hold +25.0 ps at SS and +6.5 ps (func,
+       capture) and +7.7 ps (shift) at FF, as on the release outputs
    * - group clock spread, budget 8 ps
      - not yet started when this record was written
 
