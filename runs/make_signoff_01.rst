@@ -57,7 +57,8 @@ windows. ``record`` is not applicable, because ``--record`` writes the figures (
 comparing them, and the top's ``levels`` check read this run's partition. ``runs/signoff.csv`` is the file
 that this run wrote.
 
-The project's own checks on the two runs' outputs (``checks/run_signoff``, in the same command):
+The project's own checks on the two runs' outputs (``checks/run_signoff``, in the same command) all passed, and
+the command ended with no failed step:
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,7 @@ The project's own checks on the two runs' outputs (``checks/run_signoff``, in th
      - pass: setup +7.4 ps (func, capture) and +0.8 ps (shift) at SS, hold +25.0 ps at SS and +6.5 ps (func,
        capture) and +7.7 ps (shift) at FF, as on the release outputs
    * - group clock spread, budget 8 ps
-     - not yet started when this record was written
+     - pass: 5.7 to 6.2 ps at SS and 3.2 to 3.5 ps at FF, as on the release outputs
 
 The top's mutant check caught 28 of 30 mutants over all modules, one more than in ``top_release_01``. Mutant 13
 (the threshold macro's enable in shift) is now caught, since ``cf9b5a2`` lists the shift-window package with every

@@ -19,8 +19,8 @@ Release 1.0 is declared at commit `a7a66ad`. Both levels pass the sign-off comma
 (`pipe_release_02` and `top_release_01`, SIGNOFF PASS). `make signoff` then ran as one command from a clean
 checkout of `553d415` with an empty build folder (`pipe_signoff_06`, `top_signoff_03`, `runs/make_signoff_01.rst`).
 It rebuilt the layouts of release 1.0 exactly (the same DEFs, and GDS files that differ only in their time stamps),
-gave SIGNOFF PASS at both levels, and the own checks that had ended when this was written passed, flat timing included
-(the group clock spread check was still running; `runs/make_signoff_01.rst`). `make handoff` and `make handoff-check`
+gave SIGNOFF PASS at both levels, and every own check passed, flat timing and the group clock spread included
+(`runs/make_signoff_01.rst`). `make handoff` and `make handoff-check`
 then passed in that checkout. The design is still not signed off in full, since the rows of `signoff/pending` listed under Open
 below stay open. The figures below come from RTL `5962199` and the flow of release 1.0, in the runs named in the
 last column of the table. The picture above is of that top, made by `make top-final-picture`.
@@ -37,7 +37,7 @@ Runs of release 1.0 and of `make signoff`:
 | own checks | the steps of `checks/run_signoff` on the outputs of both release runs | `a7a66ad` | all pass, flat timing included |
 | `pipe_signoff_06` | `make signoff SIGNOFF_CORES=10` from a clean checkout, first level | `553d415` | SIGNOFF PASS, 28 passed |
 | `top_signoff_03` | the same, second level | `553d415` | SIGNOFF PASS, 29 passed |
-| own checks | the same, the project's checks on both runs' outputs | `553d415` | scan, four-state, layout targets, IR and flat timing pass; group spread see the record |
+| own checks | the same, the project's checks on both runs' outputs | `553d415` | all pass, flat timing and group spread included |
 
 The two release runs ran side by side, so the top's `levels` check read the partition's release run of commit
 `c3ebb86` (`pipe_release_01`), which has the same GDS and RTL. In `make signoff` the levels ran one after the other,
@@ -115,7 +115,7 @@ Open (each in `signoff/pending` where it is a row):
 
 "Own checks" are the project's scripts on the outputs of `pipe_release_02` and `top_release_01`
 (`runs/release_1_0.rst`), the top's IR with the check as corrected in `f0534ff`. The same checks on the outputs of
-`pipe_signoff_06` and `top_signoff_03` gave the same figures where they had ended (`runs/make_signoff_01.rst`).
+`pipe_signoff_06` and `top_signoff_03` gave the same figures (`runs/make_signoff_01.rst`).
 
 ## Building
 
