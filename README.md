@@ -85,6 +85,8 @@ Open (each in `signoff/pending` where it is a row):
 - a weakness of the flow: the clock tree script's arrival parser (`flow/scripts/clock_trees.tcl`) also takes
   `---`, which the timer prints for an edge that does not reach a pin, as a number. It stopped the tree step of a
   trial with other constraints, and is not mended here, since any change to the script rebuilds the partition;
+- the top's final stage is stamped with the partition's GDS, whose library and cell records carry the date of
+  writing, so a partition written again with the same layout still reruns the top's final stage;
 - the top's flow reads its own timing differently from sign-off, and a small change in the partition's views moved
   the top's routed setup from -106 ps to -129 ps in the flow's reading (`runs/group_spread_02.rst`);
 - instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
