@@ -44,7 +44,7 @@ The two release runs ran side by side, so the top's `levels` check read the part
 and the top's `levels` check read `pipe_signoff_06`. Commits after `a7a66ad` change the bench's model lists
 (`cf9b5a2`, with which the top's mutants rose to 28 of 30), the own IR check's bump pads (`f0534ff`), records,
 documents and own scripts outside the sign-off command, not the layouts. CI (`.ci/run` with an empty HOME) passed
-on a fresh clone of `87cee3d`, 16 of 16 steps.
+on fresh clones of `87cee3d` and `c1d0960`, 16 of 16 steps each.
 
 Closed:
 
