@@ -43,10 +43,10 @@ signoff: pipe-final top-final
 	SIGNOFF_CORES=$(SIGNOFF_CORES) checks/run_signoff
 
 # GROUP CLOCK SPREAD
-# Each partition's four group clocks at its pins on the top's final layout, at SS and FF. The partition is
-# signed off with the four arriving together, so its paths between groups and its port paths lose the spread
-# in flat timing. The budget is the spread that the top's tree is built to. The faults must fail: a budget of
-# 0.5 ps, two buffers ahead of one group pin, and a clock entry net without parasitics.
+# Each partition's four group clocks at its pins on the top's final layout, at SS and FF. The budget is the
+# spread that the top's tree is built to, and the partition is signed off with the same spread as source
+# latency on its group clocks (sdc/adm_pipe_spread.sdc). The faults must fail: a budget of 0.5 ps, two buffers
+# ahead of one group pin, and a clock entry net without parasitics.
 GROUP_SPREAD_BUDGET_PS = 8
 SPREAD_SIGNOFF ?= build/signoff/adm_top
 SPREAD_VIEWS ?= build/pnr/adm_pipe/views

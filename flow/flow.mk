@@ -208,7 +208,13 @@ MEMORY_NAMES = fakeregfile_32x46 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x
 MEMORY_PIN_LEFS_adm_pipe = $(foreach name,$(MEMORY_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 PYTHON_EXE ?= python3
 
-$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl,cts_pipe.tcl,,$(FLOW_SCRIPTS)/memory_pins_gds.py))
+# The routed partition takes the group clock spread in a repair ahead of the fillers. The stages before it
+# never see the spread, so a change of the budget redoes only the final stage.
+PIPE_SPREAD_SDC = $(ADM_ROOT)/sdc/adm_pipe_spread.sdc
+PIPE_SPREAD_ECO = $(ADM_ROOT)/tools/spread_eco.tcl
+FINAL_ARGS_adm_pipe = PRE_FILLCELL_TCL=$(PIPE_SPREAD_ECO) ADM_SPREAD_SDC=$(PIPE_SPREAD_SDC)
+
+$(eval $(call level_stages,pipe,adm_pipe,$(PIPE_NETLIST),$(PIPE_SDC),,floorplan_pipe.tcl,pdn_pipe.tcl,pins_pipe.tcl,cts_pipe.tcl,,$(FLOW_SCRIPTS)/memory_pins_gds.py $(PIPE_SPREAD_SDC) $(PIPE_SPREAD_ECO)))
 
 # Views of the routed partition for the top, from its final database and
 # parasitics, in a flow variant of their own. Each corner is written in a

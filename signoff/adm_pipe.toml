@@ -24,17 +24,18 @@ name = "fakeram7_256x32"
 model = ["tb/adm_shift_window.sv", "models/fakeram7_256x32.sv"]
 
 # MODES
+# Every mode carries the group clock spread that the top's tree is built to.
 [[mode]]
 name = "func"
-sdc = ["sdc/adm_pipe.sdc"]
+sdc = ["sdc/adm_pipe.sdc", "sdc/adm_pipe_spread.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["sdc/adm_pipe.sdc"]
+sdc = ["sdc/adm_pipe.sdc", "sdc/adm_pipe_spread.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["sdc/adm_pipe.sdc"]
+sdc = ["sdc/adm_pipe.sdc", "sdc/adm_pipe_spread.sdc"]
 
 # SCAN
 [[inserted]]
