@@ -116,8 +116,8 @@ $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/global_route.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(if $(9),$(ADM_ROOT)/tools/route_repair.tcl $(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/input_hold_trim.tcl))
 $$($(1)_STAMPS)/route_report.hash: $$($(1)_STAMPS)/route.hash pnr-force
 	@$$(call stamp,$$@,$$<,$(REPORT_SCRIPTS))
-$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route.hash $(11) pnr-force
-	@$$(call stamp,$$@,$$<,$(11))
+$$($(1)_STAMPS)/final.hash: $$($(1)_STAMPS)/route.hash $(11) $(FLOW_SCRIPTS)/gds_dates.py pnr-force
+	@$$(call stamp,$$@,$$<,$(11) $(FLOW_SCRIPTS)/gds_dates.py)
 
 $$($(1)_RESULTS)/1_synth.odb: $$($(1)_STAMPS)/synth.hash
 	mkdir -p $$($(1)_RESULTS)
@@ -167,13 +167,16 @@ $$($(1)_DIR)/route/route.def: $$($(1)_STAMPS)/route_report.hash $$($(1)_RESULTS)
 	  REPORT_STAGE=5_2_route REPORT_DIR=$$($(1)_DIR)/route REPORT_NAME=route)
 
 # Fillers, the final database and the merged GDS, named as sign-off reads them.
-# The memories' cells, which the merge leaves empty, get their LEF pin shapes.
+# The memories' cells, which the merge leaves empty, get their LEF pin shapes. The stream's record dates are
+# cleared, so that the same layout always gives the same file.
 $$($(1)_DIR)/final/$(2).gds: $$($(1)_STAMPS)/final.hash $$($(1)_RESULTS)/5_2_route.odb
 	$$(call orfs,$(2),$(STEPS_final) $$(FINAL_ARGS_$(2)))
 	mkdir -p $$(@D)
 	cp $$($(1)_RESULTS)/6_final.def $$(@D)/$(2).def
 	$$(if $$(MEMORY_PIN_LEFS_$(2)),$(PYTHON_EXE) $(FLOW_SCRIPTS)/memory_pins_gds.py \
-	  $$($(1)_RESULTS)/6_1_merged.gds $$@ $$(MEMORY_PIN_LEFS_$(2)),cp $$($(1)_RESULTS)/6_1_merged.gds $$@)
+	  $$($(1)_RESULTS)/6_1_merged.gds $$(basename $$@)_dated.gds $$(MEMORY_PIN_LEFS_$(2)),cp $$($(1)_RESULTS)/6_1_merged.gds $$(basename $$@)_dated.gds)
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/gds_dates.py $$(basename $$@)_dated.gds $$@
+	rm $$(basename $$@)_dated.gds
 
 # An error leaves the window open, so the session is given a time limit. The final picture leaves out the
 # wires and colours the groups of cells.
