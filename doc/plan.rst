@@ -75,14 +75,14 @@ Instances and macros
 ~~~~~~~~~~~~~~~~~~~~
 
 Logic cells are counted without macros, partitions, taps, fillers and decaps.
-The final figures are those of the final netlists of release 1.0, runs ``pipe_release_02`` (the layout of ``pipe_signoff_04``) and ``top_release_01``.
+The final figures are those of the final netlists of main's layouts, runs ``pipe_signoff_07`` and ``top_signoff_04`` of ``make signoff`` on ``cfc21fc``.
 
 ==========  =========  =========  =======  ======  ==================================================
 level       estimate   synthesis  final    macros  contents
 ==========  =========  =========  =======  ======  ==================================================
-partition   25,000     35,886     42,436   10      views, credit queues, tracker, crossbar ports
-top         15,000     41,896     66,562   0       crossbar planes, pool sum, through bus, controller
-all         215,000    328,984    406,050  80      eight partitions and the top
+partition   25,000     35,886     42,494   10      views, credit queues, tracker, crossbar ports
+top         15,000     41,896     69,948   0       crossbar planes, pool sum, through bus, controller
+all         215,000    328,984    409,900  80      eight partitions and the top
 ==========  =========  =========  =======  ======  ==================================================
 
 Synthesis is already 44% above the estimate in the partition and 2.8 times it at the top.
@@ -98,18 +98,18 @@ The layout adds the rest, which the estimates left out:
 cells                                                 partition  top
 ====================================================  =========  =========
 synthesis                                             35,886     41,896
-hold buffers                                          +2,714     +5,671
-clock tree buffers                                    +829       +525
-repair buffers and inverters (slew, fan-out, timing)  +2,470     +17,193
-port buffers, chain ends included                     +388       +2,364
-scan enable tree                                                 +45
+hold buffers                                          +2,769     +4,854
+clock tree buffers                                    +829       +576
+repair buffers and inverters (slew, fan-out, timing)  +2,472     +21,214
+port buffers, chain ends included                     +388       +2,366
+scan enable tree                                                 +175
 tie cells, one per load                               +518       +54
-logic restructured by repair, net                     -369       -1,186
-final                                                 42,436     66,562
+logic restructured by repair, net                     -368       -1,187
+final                                                 42,494     69,948
 ====================================================  =========  =========
 
-The scan flops take no cells of their own, because scan insertion swaps every flop for the kit's scan flop one for one. Scan adds only the 32 chain-end buffers of the partition (11 at the top) and the top's scan enable tree.
-Final counts are 70% above the estimate in the partition and 4.4 times it at the top, where the final stage's hold against the flat reference (``runs/flat_hold_01.rst``) added 625 hold buffers.
+The scan flops take no cells of their own, because scan insertion swaps every flop for the kit's scan flop one for one. Scan adds only the 32 chain-end buffers of the partition (13 at the top) and the top's scan enable tree.
+Final counts are 70% above the estimate in the partition and 4.7 times it at the top, where the final stage's hold against the flat reference (``runs/flat_hold_01.rst``) added 449 hold buffers.
 The outline below is redone from each synthesis.
 
 Macros of one partition, from the kit's LEF:
@@ -473,7 +473,7 @@ capture           test_mode 1,           ``clk`` 1.25 ns                        
 * In shift the scan flops' D checks and the macros' input checks are still timed. A functional path from group ``k`` to group ``k+1`` then has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func. Each view's banks and pipeline are kept in one group, so such paths are few.
 * In capture every group takes ``clk``, so the scan enable, scan input and clock gate test paths are timed at 1.25 ns, with the scan ports at 40% of the core period.
 
-The stagger groups of a partition hold these units, with the scan flops of each in the final netlist of ``pipe_release_02``:
+The stagger groups of a partition hold these units, with the scan flops of each in the final netlist of ``pipe_signoff_07``:
 
 =====  ==========================================================================================================================================  =====  =====
 group  units                                                                                                                                       flops  share
@@ -545,12 +545,29 @@ through bus        0.600 out  top only, second stage to pin                     
 The longest top wire runs from the north edge over a north partition and the spine to a south partition's pins, about 280 um on M7 with repeaters in the spine, within 0.5 ns.
 The top balances the four ``clk_gk`` arrivals at each partition with its own registers, so the partition's insertion delay, read from its Liberty view, sets the top's tree.
 
-The partition is timed with its four group clocks arriving together, and its constraints carry no budget for the spread between them.
-Two budgets were tried in them.
-A spread of 10 ps, given as source latency of the group clocks, closed only to -0.24 ps of setup and to -2.3 and -3.2 ps of hold at FF, all on port paths.
-A spread of 8 ps gave -33.7 ps after routing on 157 output ports, whose registers sit on late leaves of the tree while the port delays count from a reference register near the mean.
-The spread is therefore held at the top instead. The four stagger gates ahead of each partition are SLVT cells on a clock entry buffer of their own, and the group spread check holds them to 8 ps (see *Creedite-ADM integration notes*, Clocks).
-A spread budget in the partition's own constraints is still open.
+The partition carries a budget of 8 ps for the spread between its four group clocks.
+Every clock takes 4 ps of source latency either side of its mean arrival, -4 ps early and +4 ps late, in every sign-off mode (``sdc/adm_pipe_spread.sdc``, read after the partition's own constraints).
+
+* A path between two groups loses the whole 8 ps.
+* A path within one group gets the window back as common path pessimism, because both of its ends share the group port.
+* A port path counts from a reference register whose clock carries the window too, so it also loses all 8 ps. That is more than the top's spread can cost it, but the timer gives no other reading against a reference pin.
+
+The views leave the budget out, because the top times them against the real arrival at each group pin.
+
+The budget has to cover the spread that the top's tree leaves at the partition pins at SS, the worse corner, and every picosecond of it is taken from each port path of the partition, which closes last.
+The group spread check holds the top to 8 ps, and the partition takes the same figure, so both levels time one window.
+With SLVT stagger gates on a clock entry buffer of their own, the top's tree leaves 5.9 to 6.3 ps at SS and 3.3 to 3.8 ps at FF over the eight partitions (group spread check on ``top_signoff_04``).
+That leaves the top about 1.7 ps of the 8 ps, and the partition's closest port path still keeps +1.5 ps of setup at SS (``ans_in_data[49]`` in ``pipe_signoff_07``).
+
+The budget is closed on the routed partition by a repair of its own ahead of the fillers, which reads the same file.
+An input path that misses setup behind a net of 8 loads or more gets a copy of that net's driver, and one that still misses hold gets a buffer in front of its register.
+On the routed layout of release 1.0 this made two driver copies and 56 hold buffers.
+
+Two earlier budgets were given as source latency on the four group ports, and both missed on port paths (``runs/group_spread_01.rst``).
+A spread of 10 ps closed only to -0.24 ps of setup and to -2.3 and -3.2 ps of hold at FF.
+A spread of 8 ps, with the partition built again, gave -33.7 ps after routing on 157 output ports, whose registers came out on late leaves of the tree while the port delays count from a reference register near the mean.
+The third attempt, the latency on the clocks with the repair after routing, passed the partition (``runs/group_spread_02.rst``).
+The top built on the partition's new views then missed setup at SS by 110.7 ps on crossbar paths, and it met its timing once its first route repair pass routed a round for any gain.
 
 Power and IR drop
 -----------------
@@ -571,20 +588,20 @@ The shift figure takes the 80 macros at 0.1 mW and the logic at the functional f
 Both figures are estimates, replaced by the power of the workload's and of the shift simulation's activity once a layout exists.
 Over the partition area the peak functional density is about 2.5 W/mm2.
 
-The own IR checks on the outputs of ``pipe_release_02`` and ``top_release_01`` measured these, with each cell's power at the ``workload`` run's activity at SS on extracted parasitics and the memories at the figures above, so they remain estimates:
+The own IR checks on the outputs of ``pipe_signoff_07`` and ``top_signoff_04`` measured these, with each cell's power at the ``workload`` run's activity at SS on extracted parasitics and the memories at the figures above, so they remain estimates:
 
 =========================  ====================================  ================  =============
 case                       each partition                        top's own cells   total
 =========================  ====================================  ================  =============
-peak functional            25.6 mW, of which 7.2 mW logic        14.2 mW           219.0 mW
-peak shift                 8.6 mW                                15.8 mW           84.5 mW
+peak functional            25.6 mW, of which 7.2 mW logic        15.2 mW           220.0 mW
+peak shift                 8.6 mW                                17.8 mW           86.5 mW
 =========================  ====================================  ================  =============
 
 A partition is one load to the top's grid, and both IR checks of the top take its power from the partition's own result.
 Our own check counts each partition at its own figures above.
 Sign-off counts each partition at the power of the partition's own sign-off run, with its cells at the workload's activity and its memories at the power of their Liberty views.
 In runs ``pipe_signoff_03`` and ``pipe_signoff_04`` the specification's 18.4 mW was still added to the memories' Liberty power, so each partition counted 65.6 mW, of which 58.4 mW was memories. With that the top's drop read 5.19% (VDD) and 5.75% (VSS) in run ``top_route_01``.
-The limits now leave the memories at their Liberty power alone. In the power report of ``pipe_release_02`` that is 40.0 mW for the ten memories against the specification's 18.4 mW, so each partition counts 47.2 mW at sign-off, 7.2 mW of it logic.
+The limits now leave the memories at their Liberty power alone. In the power report of ``pipe_signoff_07`` that is 40.0 mW for the ten memories against the specification's 18.4 mW, so each partition counts 47.2 mW at sign-off, 7.2 mW of it logic.
 The kit's memories have abstract views, and their power is only what their Liberty views state, so every power and IR figure of either level is an estimate.
 A trial with each partition at 26.4 mW, the specification's 18.4 mW plus 8.0 mW of logic, and the bump array centred on the die read 2.03% (VDD) and 1.92% (VSS) on an earlier layout of the top.
 
@@ -624,14 +641,14 @@ The VDD bump rows lie 17.6 and 21.5 um from the centre lines of the two partitio
 Each partition strap is joined to every M8 strap that crosses it by a stack of 24 cuts a level (8 rows of 3).
 The M6 landing of a stack may be at most 640 nm tall (M6.W.2), which holds 8 rows of cuts at the V6 pitch of 78 nm (600 nm).
 Over the partitions these landings take about 11 of every 39 M6 tracks (28%) and, as before, about 9 of every 34 M7 tracks (26%) under the partition straps.
-That leaves about 3,300 M6 tracks over the two partition rows for the through bus (512) and the crossbar, and the top's global route, made for run ``top_signoff_02`` and kept in release 1.0, leaves no gcell edge short of tracks. Run ``top_release_01`` finds no router violation.
+That leaves about 3,300 M6 tracks over the two partition rows for the through bus (512) and the crossbar, and the top's global route, made again for main's layout, leaves no gcell edge short of tracks. Run ``top_signoff_04`` finds no router violation.
 The top's own M5 straps in the spine and channels keep stacks of 2 rows, since their cells draw little and the crossbar needs the spine's M6 tracks.
 
 ======================================================  ================  ================
 sign-off ``ir``, partitions at 47.2 mW                  VDD               VSS
 ======================================================  ================  ================
 2.0 um straps, 2-row stacks, bumps from 25 um, trial    3.75% (23.6 mV)   4.15% (26.1 mV)
-this grid, run ``top_release_01``                       1.88% (11.8 mV)   1.74% (11.0 mV)
+this grid, run ``top_signoff_04``                       1.88% (11.8 mV)   1.74% (11.0 mV)
 ======================================================  ================  ================
 
 Both rows are estimates, because the partitions' 47.2 mW rests on the memories' Liberty power.
@@ -683,23 +700,23 @@ overflow, DRC, antennas                                          0              
 With the views of this partition the top was placed again, and its worst setup slack fell to -22.5 ps.
 Every failing path starts at the ``test_mode`` port and runs through the controller's AND into the scan enable tree.
 ``test_mode`` is held by case analysis in every sign-off mode, so these paths exist only in the flow's constraints, which leave it free.
-Both levels were then taken through clock tree synthesis and routing to a filled GDS and signed off as a whole, the partition in run ``pipe_signoff_05`` (the routed database of ``pipe_signoff_04``) and the top in run ``top_signoff_02``. Release 1.0 (``a7a66ad``) adds the top's input hold against the flat reference, and its release runs ``pipe_release_02`` and ``top_release_01`` give the figures below.
+Both levels were then taken through clock tree synthesis and routing to a filled GDS and signed off as a whole, the partition in run ``pipe_signoff_05`` (the routed database of ``pipe_signoff_04``) and the top in run ``top_signoff_02``. Release 1.0 (``a7a66ad``) added the top's input hold against the flat reference. Main adds the partition's group clock spread budget with its repair after routing and the top's route repair for any gain, and its runs ``pipe_signoff_07`` and ``top_signoff_04`` of ``make signoff`` on ``cfc21fc`` give the figures below.
 Slack is sign-off's, the worst of the three modes, and every path through a memory is an estimate, because the memories have typical timing views only.
 
 ===========================================  ==================================  ==================================
 figure                                       partition                           top
 ===========================================  ==================================  ==================================
 outline                                      92.448 by 149.04 um                 428.112 by 326.16 um
-logic cells                                  42,436                              66,562
-cell area of the logic cells                 6,585 um2                           7,743 um2
-utilization, taps and macros included        63.1%                               84.7%, partitions as macros
-worst setup slack, sign-off                  +3.9 ps (func and capture, SS)      +0.8 ps (shift, SS)
-worst hold slack, sign-off                   +1.7 ps (shift, FF)                 +7.7 ps (every mode, FF)
-hold buffers, share of cell area             2,714, 3.3%                         5,671, 5.9%
-SLVT share of logic cells                    13.6%                               11.1%
+logic cells                                  42,494                              69,948
+cell area of the logic cells                 6,590 um2                           8,226 um2
+utilization, taps and macros included        63.2%                               85.1%, partitions as macros
+worst setup slack, sign-off                  +1.5 ps (func and capture, SS)      +71.6 ps (func and capture, SS)
+worst hold slack, sign-off                   +0.16 ps (shift, TT)                +7.2 ps (every mode, FF)
+hold buffers, share of cell area             2,769, 3.3%                         4,854, 4.8%
+SLVT share of logic cells                    13.4%                               25.0%
 ===========================================  ==================================  ==================================
 
-In the flow's own extraction the top's worst setup slack is -26.7 ps, again only on paths from the ``test_mode`` port that the flow's constraints leave free, and its worst hold slack is +7.7 ps.
+In the flow's own extraction the top's worst setup slack is -46.6 ps, again only on paths from the ``test_mode`` port that the flow's constraints leave free, and its worst hold slack is +7.3 ps.
 The cell counts, areas and shares are those of the own layout targets check on the same databases.
 
 The final picture of the top in the README shows the partitions, the crossbar (green), the through bus (yellow), the test clock controller (cyan) and the pool sum (magenta), with wires and straps hidden.

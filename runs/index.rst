@@ -308,3 +308,33 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 0 on 284 of 1,419 windows
      - 7,743
+   * - ``pipe_signoff_07``
+     - adm_pipe
+     - 5962199
+     - ``make signoff`` from a clean checkout of ``cfc21fc``, group clock spread budget of 8 ps, whole run, SIGNOFF PASS (``runs/make_signoff_02.rst``)
+     - +1.5 (sign-off)
+     - 0
+     - +0.2 (sign-off, shift at TT)
+     - not read
+     - 0 on 36 of 150 windows
+     - 6,590
+   * - ``top_signoff_04``
+     - adm_top
+     - 5962199
+     - the same, second level, top route repair for any gain, SIGNOFF PASS
+     - +71.6 in func and capture, +86.2 in shift (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not read
+     - 0 on 284 of 1,419 windows
+     - 8,226
+   * - ``drc_seeds_02``
+     - both
+     - 5962199
+     - DRC alone on main's GDS (dates cleared, ``b86b493``), partition seeds 17, 20, 21, 29, 36 and 52
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 judged in every draw; all ten partition memories inside a window at their pin edge
+     - not read

@@ -12,18 +12,18 @@ adm_pipe,bench_three_to_one_burst_milli,1000
 adm_pipe,bench_three_to_one_milli,1000
 adm_pipe,bench_throughput_milli,1000
 adm_pipe,bench_uniform_milli,1000
-adm_pipe,cell_area_um2,6584.66
+adm_pipe,cell_area_um2,6589.71
 adm_pipe,core_area_um2,13778.4
 adm_pipe,die_area_um2,13778.4
 adm_pipe,excepted_endpoints,0
 adm_pipe,exceptions,3
-adm_pipe,hold_slack_ns,0.001746
+adm_pipe,hold_slack_ns,0.000156
 adm_pipe,period_ns,1.25
-adm_pipe,power_mw,47.2467
-adm_pipe,setup_slack_ns,0.003945
+adm_pipe,power_mw,47.244
+adm_pipe,setup_slack_ns,0.001536
 adm_pipe,synth_cells,35886
 adm_pipe,timed_endpoints,57791
-adm_pipe,wire_length_um,299098
+adm_pipe,wire_length_um,299157
 adm_top,bench_bank_stress_milli,425
 adm_top,bench_desc_ready_low_cycles,1427
 adm_top,bench_peak_end_ns,1091
@@ -37,15 +37,15 @@ adm_top,bench_three_to_one_burst_milli,1000
 adm_top,bench_three_to_one_milli,1000
 adm_top,bench_throughput_milli,1000
 adm_top,bench_uniform_milli,1000
-adm_top,cell_area_um2,7743.09
+adm_top,cell_area_um2,8225.6
 adm_top,core_area_um2,139633
 adm_top,die_area_um2,139633
 adm_top,excepted_endpoints,1288
 adm_top,exceptions,4
-adm_top,hold_slack_ns,0.007651
+adm_top,hold_slack_ns,0.00723
 adm_top,period_ns,1.25
-adm_top,power_mw,392.159
-adm_top,setup_slack_ns,0.000792
+adm_top,power_mw,393.624
+adm_top,setup_slack_ns,0.071603
 adm_top,synth_cells,41896
 adm_top,timed_endpoints,45473
-adm_top,wire_length_um,1.75783e+06
+adm_top,wire_length_um,1.77519e+06
