@@ -12,6 +12,13 @@ flow's eight threads, wrote the partition's views, ran the sign-off command whol
 .. code-block:: sh
 
    make signoff SIGNOFF_CORES=10
+   make handoff
+   make handoff-check
+   make top-picture pipe-final-picture top-final-picture
+
+The last three ran by hand in the same checkout once the command had ended. ``make handoff-check`` passed at both
+levels (``HANDOFF-VIEWS PASS``, 440 and 2,372 port bits, one LEF, five Liberty models and one GDS each), and the
+pictures in ``runs/`` and the IR maps (``make ir-maps``) come from this checkout.
 
 Layouts
 -------
@@ -123,4 +130,4 @@ Not run
 The sign-off command's DRC drew its usual share of windows (36 of 150 and 284 of 1,419); the coverage of the
 memories on these layouts is in ``runs/drc_seeds_02.rst``. ``make signoff`` does not run the release bars, which
 cannot be combined with ``--record``, so no release is declared on these layouts; release 1.0 stays at
-``a7a66ad``. 
+``a7a66ad``.

@@ -21,7 +21,7 @@ empty build folder (`pipe_signoff_07`, `top_signoff_04`, `runs/make_signoff_02.r
 levels, and every own check passed, flat timing in all three modes at SS and FF and the group clock spread
 included. From `b86b493` on, the flow clears the record dates of the final GDS files, so that a layout built again
 gives the same file; the layouts are unchanged. The figures below come from that run, on RTL `5962199`, unless the
-last column names another. The picture above is of that top, made by `make top-final-picture`.
+last column names another. The picture above is of that top, made by `make top-final-picture` in that checkout.
 
 Release 1.0 is declared at commit `a7a66ad`, on the earlier layouts without the budget, whose release runs are
 `pipe_release_02` and `top_release_01` (SIGNOFF PASS, `runs/release_1_0.rst`). No release is declared on main's
@@ -65,8 +65,8 @@ Closed:
   simulation with random functional inputs), the partition's checks disarmed in test mode, the bench's bank spread
   in `classes` (1000 milli at seeds 1 to 20), the top's grid and the memories' supply pins in the GDS;
 - hand-off: `make handoff` builds GDS, LEF, Liberty (func at SS, TT and FF, shift at SS and FF), netlists, SPEF,
-  SDC, chain definitions and IR reports of both levels, and `make handoff-check` passes on them (run on the
-  layouts of release 1.0, `runs/make_signoff_01.rst`);
+  SDC, chain definitions and IR reports of both levels, and `make handoff-check` passes on them (run after
+  `make signoff` in the same checkout of `cfc21fc`, `runs/make_signoff_02.rst`);
 - the final GDS files no longer change with the date of writing, so a partition written again with the same
   layout does not rerun the top's final stage, and DRC draws stay tied to the layout they read.
 
@@ -87,7 +87,6 @@ Open (each in `signoff/pending` where it is a row):
 - the top's flow reads its own timing differently from sign-off, and a small change in the partition's views moved
   the top's routed setup from -106 ps to -129 ps in the flow's reading before the new route repair
   (`runs/group_spread_02.rst`);
-- `make handoff` has not been run on main's layouts;
 - instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
   bank's lookups) open (`doc/design_review.rst`).
 
