@@ -74,3 +74,57 @@ some draws). The check over the six runs:
 Over the first five runs (without seed 20) it passed with 9 at their pin edge, egress bank 1 being reached only
 away from its pins. As before, the egress threshold memory and ingress bank 2 are reached only at a window's edge
 (2.35 and 0.73 um of the memory), and stock M4.S.3 markers at the threshold memories' pin edges are not judged.
+
+Top
+---
+
+The top's memories are those of its eight partitions, 80 in all, and the check places them through each
+partition's placement. A screen of 14 draws on the GDS of release 1.0 (each run stopped once its window files were
+written, its windows placed with the check's own functions) showed that any draw reaches 50 to 60 of them and
+that no two draws reach every one: the draws favour squares with many shapes, and some memories (ingress banks 1
+and 2 of ``u_pipe5``) lay in none of the 14. At the top the draw also depends on the layout, unlike the
+partition's, whose layout was the same: on main's GDS seed 10 drew 17 of its 284 squares elsewhere than on the
+release GDS. Seeds 10, 8 and 12 ran whole on main's GDS, chosen from that screen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - memories inside a window
+     - markers, judged / stock
+     - verdict
+     - minutes
+   * - 10
+     - 284 of 1,419
+     - 57 (24 at the pin edge)
+     - 0 / 319,518
+     - pass
+     - 116 (``-j 4``)
+   * - 8
+     - 284 of 1,419
+     - 56 (28 at the pin edge)
+     - 0 / 322,479
+     - pass
+     - 106 (``-j 4``)
+   * - 12
+     - 284 of 1,419
+     - not listed (see below)
+     - 0 / 330,509
+     - pass
+     - 87 (``-j 5``)
+
+The stock markers lie in the 16 rules that stock blocks break too, among them V2.M3.AUX.2 and the via rules of the
+upper layers (V4.M5.AUX.2 to V7.M8.AUX.2). The check over the runs of seeds 10 and 8:
+
+.. code-block:: text
+
+   DRC-WINDOWS FAIL: 66 of 80 memories under a window in 2 runs, 38 at their pin edge; never: ...
+
+The 14 memories never inside a window are egress banks 0 to 3 of ``u_pipe0``, ingress banks 1 and 2 of
+``u_pipe1`` and ``u_pipe5``, egress banks 1 and 2 of ``u_pipe2``, egress banks 1 and 3 of ``u_pipe4``, egress bank 1
+of ``u_pipe6`` and ingress bank 2 of ``u_pipe7``. The check over all three runs takes about half an hour and had
+not ended when this record was written, so seed 12's memories are not counted here; its run folder is kept for the
+next listing, which the cleared dates allow on any rebuild of these layouts. Every draw of about 100 minutes reaches few of them, so the
+top's coverage stays open. The whole run ``top_signoff_04`` read the GDS of ``cfc21fc``, whose record dates differ,
+so the check does not count its draw here; ``top_release_01`` drew 53 of the 80 on the layout of release 1.0.

@@ -331,10 +331,10 @@ slack at the fast corner. Area is standard-cell area without macros or partition
    * - ``drc_seeds_02``
      - both
      - 5962199
-     - DRC alone on main's GDS (dates cleared, ``b86b493``), partition seeds 17, 20, 21, 29, 36 and 52
+     - DRC alone on main's GDS (dates cleared, ``b86b493``), partition seeds 17, 20, 21, 29, 36 and 52, top seeds 10, 8 and 12
      - not run
      - not run
      - not run
      - not read
-     - 0 judged in every draw; all ten partition memories inside a window at their pin edge
+     - 0 judged in every draw; all ten partition memories inside a window at their pin edge; 66 of the top's 80 in seeds 10 and 8
      - not read

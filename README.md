@@ -72,9 +72,10 @@ Closed:
 
 Open (each in `signoff/pending` where it is a row):
 
-- DRC window coverage at the top: `top_release_01` drew windows over 53 of the 80 memories, and draws on main's
-  GDS follow in `runs/drc_seeds_02.rst`. The draws favour some squares, and a screen of 14 draws found no two that
-  reach every memory, so several more top draws of about 80 minutes each are needed. Every memory of the partition
+- DRC window coverage at the top: on main's GDS the draws of seeds 10 and 8 put 66 of the 80 memories inside a
+  window, with no judged marker (`runs/drc_seeds_02.rst`); a draw of seed 12 passed too and is not yet listed. The
+  draws favour some squares, and a screen of 14 draws found no two that reach every memory, so several more top
+  draws of about 100 minutes each are needed. Every memory of the partition
   has lain inside a window in at least one copy. Stock M4.S.3 markers at the threshold memories' pin edges are not
   judged by sign-off;
 - the partition's hold margin: with the budget its worst hold is +0.16 ps (shift at TT), against the plan's aim of
@@ -110,7 +111,7 @@ Open (each in `signoff/pending` where it is a row):
 | coverage | 90 % of lines and branches | 100 % at both levels | `pipe_signoff_07`, `top_signoff_04` |
 | mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 28 and 20 | `pipe_signoff_07`, `top_signoff_04` |
 | instances | 25,000 partition, 15,000 top (estimates) | 42,494 and 69,948 placed logic cells | own checks |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further partition draws on main's GDS | `pipe_signoff_07`, `top_signoff_04`, `runs/drc_seeds_02.rst` |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further partition draws and three top draws on main's GDS | `pipe_signoff_07`, `top_signoff_04`, `runs/drc_seeds_02.rst` |
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean checkout by `make signoff`; the release bars passed on the layouts of release 1.0 | `pipe_signoff_07`, `top_signoff_04`, `pipe_release_02`, `top_release_01` |
 
 "Own checks" are the project's scripts on the outputs of `pipe_signoff_07` and `top_signoff_04`, run by
