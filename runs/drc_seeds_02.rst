@@ -109,7 +109,7 @@ release GDS. Seeds 10, 8 and 12 ran whole on main's GDS, chosen from that screen
      - 106 (``-j 4``)
    * - 12
      - 284 of 1,419
-     - not listed (see below)
+     - see the check over all three runs
      - 0 / 330,509
      - pass
      - 87 (``-j 5``)
@@ -123,8 +123,10 @@ upper layers (V4.M5.AUX.2 to V7.M8.AUX.2). The check over the runs of seeds 10 a
 
 The 14 memories never inside a window are egress banks 0 to 3 of ``u_pipe0``, ingress banks 1 and 2 of
 ``u_pipe1`` and ``u_pipe5``, egress banks 1 and 2 of ``u_pipe2``, egress banks 1 and 3 of ``u_pipe4``, egress bank 1
-of ``u_pipe6`` and ingress bank 2 of ``u_pipe7``. The check over all three runs takes about half an hour and had
-not ended when this record was written, so seed 12's memories are not counted here; its run folder is kept for the
-next listing, which the cleared dates allow on any rebuild of these layouts. Every draw of about 100 minutes reaches few of them, so the
+of ``u_pipe6`` and ingress bank 2 of ``u_pipe7``. The check over all three runs (41 minutes) then gave:
+
+.. code-block:: text
+
+   DRC-WINDOWS FAIL: 71 of 80 memories under a window in 3 runs, 45 at their pin edge; never: ... Every draw of about 100 minutes reaches few of them, so the
 top's coverage stays open. The whole run ``top_signoff_04`` read the GDS of ``cfc21fc``, whose record dates differ,
 so the check does not count its draw here; ``top_release_01`` drew 53 of the 80 on the layout of release 1.0.

@@ -336,5 +336,5 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not run
      - not run
      - not read
-     - 0 judged in every draw; all ten partition memories inside a window at their pin edge; 66 of the top's 80 in seeds 10 and 8
+     - 0 judged in every draw; all ten partition memories inside a window at their pin edge; 71 of the top's 80 in seeds 10, 8 and 12
      - not read

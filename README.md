@@ -72,8 +72,8 @@ Closed:
 
 Open (each in `signoff/pending` where it is a row):
 
-- DRC window coverage at the top: on main's GDS the draws of seeds 10 and 8 put 66 of the 80 memories inside a
-  window, with no judged marker (`runs/drc_seeds_02.rst`); a draw of seed 12 passed too and is not yet listed. The
+- DRC window coverage at the top: on main's GDS the draws of seeds 10, 8 and 12 put 71 of the 80 memories inside a
+  window, with no judged marker (`runs/drc_seeds_02.rst`). The
   draws favour some squares, and a screen of 14 draws found no two that reach every memory, so several more top
   draws of about 100 minutes each are needed. Every memory of the partition
   has lain inside a window in at least one copy. Stock M4.S.3 markers at the threshold memories' pin edges are not
