@@ -24,6 +24,17 @@ proc ::tree_sinks {net} {
   return $sinks
 }
 
+# Mean of early and late arrival of the core clock's rising edge in one report_arrival text, or an empty
+# string where the report gives none. The timer prints --- for an edge that does not reach the pin, so only
+# a signed decimal counts as an arrival.
+proc ::arrival_mean {text} {
+  set number {-?[0-9]+(?:\.[0-9]+)?}
+  if {[regexp "\\(clk \\^\\) r ($number):($number)(?=\\s|$)" $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
 # Mean of early and late arrival of the core clock's rising edge at the slow corner, over a spread sample
 # of a port's sinks
 proc ::tree_latency {port sample} {
@@ -35,8 +46,9 @@ proc ::tree_latency {port sample} {
   for {set index 0} {$index < [llength $sinks]} {incr index $step} {
     set pin [get_pins [lindex $sinks $index]]
     with_output_to_variable text {report_arrival -scene slow $pin}
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      set total [expr {$total + ($early + $late) / 2.0}]
+    set mean [::arrival_mean $text]
+    if {$mean ne ""} {
+      set total [expr {$total + $mean}]
       incr count
     }
   }
