@@ -231,3 +231,20 @@ define view-abstract-session
 	mv $(dir $(2))abstract/$(notdir $(2)) $(2)
 	rm -rf $(dir $(2))abstract
 endef
+
+# THRESHOLD MIX BY STAGE
+# The level's logic cells by threshold at each saved stage, and what each stage added and changed
+# (checks/vt_stages). One layout tool session for each database.
+VT_LEVEL ?= adm_top
+VT_STAGE_NAMES ?= 3_6_place_repair_timing 4_1_cts 5_1_grt 5_2_route 6_final
+VT_DIR = build/checks/vt_stages/$(VT_LEVEL)
+
+.PHONY: vt-stages
+vt-stages:
+	@mkdir -p $(VT_DIR)
+	@for stage in $(VT_STAGE_NAMES); do \
+	  VT_DB=$(PNR_BUILD)/$(VT_LEVEL)/results/asap7/$(VT_LEVEL)/base/$$stage.odb VT_OUT=$(VT_DIR)/$$stage.txt \
+	    $(LAYPNR) -threads 1 -exit checks/vt_stages.tcl > $(VT_DIR)/$$stage.log 2>&1 \
+	    || { echo "VT-STAGES FAIL: $$stage, $(VT_DIR)/$$stage.log"; exit 1; }; \
+	done
+	set -o pipefail; checks/vt_stages $(foreach stage,$(VT_STAGE_NAMES),$(stage)=$(VT_DIR)/$(stage).txt) | tee $(VT_DIR)/summary.txt
