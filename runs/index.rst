@@ -338,3 +338,23 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 0 judged in every draw; all ten partition memories inside a window at their pin edge; 71 of the top's 80 in seeds 10, 8 and 12
      - not read
+   * - ``clock_trees_01``
+     - both
+     - 5962199
+     - both levels rebuilt to GDS and views in a fresh clone of ``5dfe474`` (the clock tree script's arrival reading mended); every final DEF, GDS and view equal byte for byte to main's, no sign-off run
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - ``vt_stages_01``
+     - adm_top
+     - 5962199
+     - threshold mix of each saved stage of the top, main's layouts and those of release 1.0: main's routed stage brings SLVT from 13.4 % to 25.2 %
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
