@@ -68,11 +68,13 @@ DRC_RUNS ?= build/signoff/adm_pipe
 DRC_RUNS_TOP ?= build/signoff/adm_top
 
 .PHONY: check-drc-windows check-drc-windows-top
+DRC_WINDOW_JOBS ?= 1
+
 check-drc-windows:
-	checks/drc_windows $(DRC_RUNS)
+	checks/drc_windows $(DRC_RUNS) --jobs $(DRC_WINDOW_JOBS)
 
 check-drc-windows-top:
-	checks/drc_windows $(DRC_RUNS_TOP) --def build/pnr/adm_top/final/adm_top.def \
+	checks/drc_windows $(DRC_RUNS_TOP) --jobs $(DRC_WINDOW_JOBS) --def build/pnr/adm_top/final/adm_top.def \
 	  --gds build/pnr/adm_top/final/adm_top.gds \
 	  --partition build/pnr/adm_pipe/final/adm_pipe.def build/pnr/adm_pipe/final/adm_pipe.gds
 
