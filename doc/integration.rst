@@ -374,7 +374,7 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle und
 Known limitations:
 
 * A credit can wait behind a bank's lookups for as long as every lookup hits one entry of that bank, and the shared totals stay high meanwhile (V3 in *Creedite-ADM design review*). It drains in the first cycle without a lookup to that bank. A drain forced by age would remove the wait, and it is not built.
-* Main's layouts pass sign-off's whole runs at both levels in ``make signoff`` on ``cfc21fc`` (``pipe_signoff_07``, ``top_signoff_04``), as release 1.0 (``a7a66ad``) passed its release runs. In ``top_signoff_04`` the closest timing items are +71.6 ps of setup in func and capture at SS and +7.2 ps of hold at FF in every mode, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 28 of 30 and 20 of 20 times. The block is still not signed off in full, because one row of ``signoff/pending`` stays open. The top's DRC windows have not yet covered every memory of the block (71 of its 80 lay inside a window in the draws of seeds 10, 8 and 12 on main's GDS), while the partition's own draws on main's GDS have covered all 10 of its memories (``runs/drc_seeds_02.rst``).
+* Main's layouts pass sign-off's whole runs at both levels in ``make signoff`` on ``cfc21fc`` (``pipe_signoff_07``, ``top_signoff_04``), as release 1.0 (``a7a66ad``) passed its release runs. In ``top_signoff_04`` the closest timing items are +71.6 ps of setup in func and capture at SS and +7.2 ps of hold at FF in every mode, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 28 of 30 and 20 of 20 times. The block is still not signed off in full, because one row of ``signoff/pending`` stays open. The top's DRC windows have not yet covered every memory of the block (79 of its 80 lay inside a window in the draws of seeds 10, 8, 12, 11, 31, 14, 33 and 71 on main's GDS, ``runs/drc_seeds_03.rst``; ingress bank 2 of ``u_pipe5`` never did), while the partition's own draws on main's GDS have covered all 10 of its memories (``runs/drc_seeds_02.rst``).
 * The partition's budget of 8 ps for the spread of its group clocks is taken whole from every one of its port paths (*Creedite-ADM plan*, Port budgets), so its port timing is thin. In ``pipe_signoff_07`` the closest items are +1.5 ps of setup at SS from ``ans_in_data[49]`` and +0.16 ps of hold at TT in shift from ``verdict_ready``, which sets the worst hold in every mode and corner. The top holds the spread within the same 8 ps (see `Clocks`_).
 * Flat timing of the whole block, on the outputs of ``pipe_signoff_07`` and ``top_signoff_04``, passes in every mode at SS and FF, setup by 21.2 ps in func and capture and by 30.4 ps in shift at SS, and hold by 7.2 ps in every mode at FF. Flat timing counts the port budgets from a partition's register, and the top's inputs are padded for hold against that reference in the final stage (``runs/flat_hold_01.rst``). An integrator that times the block flat sees these figures, and one that times it by its Liberty model sees sign-off's.
 * The block is larger than planned: 42,494 logic cells per partition and 69,948 at the top in the final netlists of ``pipe_signoff_07`` and ``top_signoff_04``, against estimates of 25,000 and 15,000 (*Creedite-ADM plan*, Instances and macros).

@@ -358,3 +358,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - not run
      - not read
+   * - ``drc_seeds_03``
+     - adm_top
+     - 5962199
+     - DRC alone on main's GDS (dates cleared), top seeds 11, 31, 14, 33 and 71, chosen from 34 screened draws; listed with seeds 10, 8 and 12
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 judged in every draw; 79 of the top's 80 memories inside a window, 64 at their pin edge; ingress bank 2 of ``u_pipe5`` never
+     - not read

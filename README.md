@@ -43,7 +43,8 @@ test, and the commit that makes one names it (`a7a6ab1`, `5962199`).
 Commits after `cfc21fc` clear the GDS record dates (`b86b493`, the same layouts), mend the clock tree script's arrival
 reading (`5dfe474`; both levels rebuilt with it give the same files, `runs/clock_trees_01.rst`), report the
 threshold mix by stage (`runs/vt_stages_01.rst`) and add records and documents.
-CI (`.ci/run` with an empty HOME) passed on a fresh clone of `b86b493`, 17 of 17 steps.
+CI (`.ci/run` with an empty HOME) passed on a fresh clone of `85dda92`, 18 of 18 steps; the later commits change the
+DRC window listing, which the suite does not run, and records.
 
 Closed:
 
@@ -78,11 +79,10 @@ Closed:
 
 Open (each in `signoff/pending` where it is a row):
 
-- DRC window coverage at the top: on main's GDS the draws of seeds 10, 8 and 12 put 71 of the 80 memories inside a
-  window, with no judged marker (`runs/drc_seeds_02.rst`). The
-  draws favour some squares, and a screen of 14 draws found no two that reach every memory, so several more top
-  draws of about 100 minutes each are needed. Every memory of the partition
-  has lain inside a window in at least one copy. Stock M4.S.3 markers at the threshold memories' pin edges are not
+- DRC window coverage at the top: on main's GDS the draws of seeds 10, 8, 12, 11, 31, 14, 33 and 71 put 79 of the
+  80 memories inside a window, 64 at their pin edge, with no judged marker (`runs/drc_seeds_03.rst`). Ingress bank 2
+  of `u_pipe5` lies in squares that none of 34 screened draws drew; its seven other copies at the top and the
+  partition's own draws have covered that memory. Stock M4.S.3 markers at the threshold memories' pin edges are not
   judged by sign-off;
 - the partition's hold margin: with the budget its worst hold is +0.16 ps (shift at TT), against the plan's aim of
   keeping some margin for flat timing; flat timing passes all the same (hold +7.2 ps at FF, +24.1 ps at SS);
@@ -116,7 +116,7 @@ Open (each in `signoff/pending` where it is a row):
 | coverage | 90 % of lines and branches | 100 % at both levels | `pipe_signoff_07`, `top_signoff_04` |
 | mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 28 and 20 | `pipe_signoff_07`, `top_signoff_04` |
 | instances | 25,000 partition, 15,000 top (estimates) | 42,494 and 69,948 placed logic cells | own checks |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further partition draws and three top draws on main's GDS | `pipe_signoff_07`, `top_signoff_04`, `runs/drc_seeds_02.rst` |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further partition draws and eight top draws on main's GDS | `pipe_signoff_07`, `top_signoff_04`, `runs/drc_seeds_02.rst`, `runs/drc_seeds_03.rst` |
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean checkout by `make signoff`; the release bars passed on the layouts of release 1.0 | `pipe_signoff_07`, `top_signoff_04`, `pipe_release_02`, `top_release_01` |
 
 "Own checks" are the project's scripts on the outputs of `pipe_signoff_07` and `top_signoff_04`, run by
