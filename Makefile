@@ -239,13 +239,21 @@ hol-bench:
 UNIT_DIR = build/unit
 unit: unit-tcc unit-plane
 
+# The controller's bench runs from power-up in five start states of its registers and latches: all zeros, all
+# ones and three random ones.
+TCC_STARTS = 0,1 1,1 2,1 2,2 2,3
+
 unit-tcc:
 	mkdir -p $(UNIT_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_tcc -Mdir $(UNIT_DIR)/tcc \
-	  tb/unit/tb_tcc.sv rtl/adm_test_clock.sv rtl/adm_clock_gate.sv models/ICGx1_ASAP7_75t_R.sv > $(UNIT_DIR)/tcc.log 2>&1
-	$(UNIT_DIR)/tcc/Vtb_tcc > $(UNIT_DIR)/tcc_run.log 2>&1
-	grep -E "BENCH" $(UNIT_DIR)/tcc_run.log
-	grep -qx "BENCH PASS" $(UNIT_DIR)/tcc_run.log
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --top-module tb_tcc \
+	  -Mdir $(UNIT_DIR)/tcc tb/unit/tb_tcc.sv rtl/adm_test_clock.sv rtl/adm_clock_gate.sv \
+	  models/ICGx1_ASAP7_75t_R.sv > $(UNIT_DIR)/tcc.log 2>&1 || { tail -20 $(UNIT_DIR)/tcc.log; exit 1; }
+	@failed=0; for start in $(TCC_STARTS); do \
+	  state=$${start%,*}; seed=$${start#*,}; log=$(UNIT_DIR)/tcc_run_$${state}_$${seed}.log; \
+	  $(UNIT_DIR)/tcc/Vtb_tcc +verilator+rand+reset+$$state +verilator+seed+$$seed > $$log 2>&1; \
+	  echo "start state $$state seed $$seed: $$(grep -E '^BENCH' $$log || echo 'no verdict')"; \
+	  grep -qx "BENCH PASS" $$log || failed=1; \
+	done; exit $$failed
 
 # The plane is run as the request plane uses it (two messages a cycle per source) and as the credit plane does.
 unit-plane:

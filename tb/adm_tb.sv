@@ -9,6 +9,7 @@ module adm_tb;
   localparam int SWEEP_CYCLES = 256;
   localparam int READY_LIMIT = 320;     // cycles after reset by which every link must be ready
   localparam int SHIFT_SETTLE = 12;     // scan_en cycles before the controller is surely shifting
+  localparam int POWER_UP_CYCLES = 8;   // cycles from power-up in which thru_in takes a new random value
   localparam int COUNT_LIMIT = 20'hfffff;
   localparam int ROTATE = -1;           // destinations of cells that follow a global pattern
   localparam int MEET_STEADY = -2;
@@ -280,8 +281,8 @@ module adm_tb;
       shift_cycles = 0;
     adm_shift_window::quiet = shift_cycles >= SHIFT_SETTLE;
 
-    // through bus, two cycles, judged once reset has acted on the clock controller
-    if (test_mode !== 1'b0 || reset_fall < 0 || cycle < reset_fall + RESET_DELAY)
+    // through bus, two cycles, judged in every cycle with test_mode at 0 from power-up on
+    if (test_mode !== 1'b0)
       thru_known = 0;
     else begin
       if (thru_known >= 2 && thru_out !== thru_past2)
@@ -290,7 +291,11 @@ module adm_tb;
     end
     thru_past2 = thru_past1;
     thru_past1 = thru_in;
-    if (thru_toggle) begin
+    if (cycle < POWER_UP_CYCLES) begin
+      for (int w = 0; w < 16; w++)
+        thru_in[32*w +: 32] <= $urandom();
+    end
+    else if (thru_toggle) begin
       thru_in <= thru_in ^ {256{thru_phase, !thru_phase}};
       thru_phase = !thru_phase;
     end
@@ -739,9 +744,8 @@ module adm_tb;
     for (int p = 0; p < 8; p++) begin
       for (int port = 0; port < 16; port++) begin
         ingress_threshold(p, port, 0, 8191, COUNT_LIMIT, 0, 1'b0, 7);
-        for (int step = 1; step <= 4; step++)
-          if ((port + step) % 8 != 0)
-            ingress_threshold(p, port, (port + step) % 8, 8191, COUNT_LIMIT, 0, 1'b0, 7);
+        ingress_threshold(p, port, (port + 1) % 8, 8191, COUNT_LIMIT, 0, 1'b0, 7);
+        ingress_threshold(p, port, (port + 5) % 8, 8191, COUNT_LIMIT, 0, 1'b0, 7);
       end
       pool_size(p, 1, COUNT_LIMIT);
     end
@@ -757,17 +761,13 @@ module adm_tb;
     settle();
 
     // The backlog builds up again first, so that every destination holds cells of every source.
-    // The group is port + 1 to port + 4, four groups that fall in the four different banks, so each bank's read
-    // port carries a quarter of the lookups and a quarter of the credits. Groups port + 1 and port + 5 alone would
-    // use two banks only: their read ports would be busy in every cycle, a remote-credit queue would fill now and
-    // then, and the interface promises full rate only while no credit queue is full.
     auto_release(64);
     for (int c = 0; c < 400; c++)
       for (int p = 0; p < 8; p++) begin
         int port;
         port = $urandom_range(0, 15);
         send_cell(p, ROTATE, $urandom_range(0, 14), $urandom_range(0, 13), port,
-             (port + 1 + $urandom_range(0, 3)) % 8, $urandom_range(1, 64));
+             $urandom_range(0, 1) ? (port + 1) % 8 : (port + 5) % 8, $urandom_range(1, 64));
       end
     wait_queues_below(250);
     measure(200, desc_rate, release_rate, rollback_rate);
@@ -1835,7 +1835,8 @@ module adm_tb;
     verdict_ready = '0;
     release_valid = '0;
     release_data = '0;
-    thru_in = '0;
+    for (int w = 0; w < 16; w++)
+      thru_in[32*w +: 32] = $urandom();
     thru_toggle = 1'b0;
     thru_phase = 1'b0;
     thru_known = 0;

@@ -65,17 +65,26 @@ module tb_tcc;
     end
   endtask
 
+  // A reset in functional operation, as the interface asks after test mode.
+  task automatic reset_functional();
+    @(negedge clk); rst_n = 0;
+    edges(12);
+    @(negedge clk); rst_n = 1;
+    edges(10);
+  endtask
+
   initial begin
     logic [3:0] exp [$];
     int start;
     int shift_edges [4];
 
-    // FUNCTIONAL: every group on every edge, reset included
+    // FUNCTIONAL: every group on every edge from power-up on, whatever the controller's registers hold, reset
+    // included
     test_mode = 0; scan_en = 0; rst_n = 0;
     edges(12);
     rst_n = 1;
     edges(30);
-    start = 6;   // model start-up: enables are unknown until the delayed reset acts
+    start = 0;
     for (int i = start; i < pulsed.size(); i++) begin
       if (pulsed[i] !== 4'b1111) begin $display("ERROR func edge %0d groups %b", i, pulsed[i]); errors++; end
     end
@@ -170,6 +179,39 @@ module tb_tcc;
     start = pulsed.size();
     edges(10);
     for (int i = start; i < pulsed.size(); i++) if (pulsed[i] !== 4'b1111) begin $display("ERROR func after test"); errors++; end
+
+    // TEST MODE RISES with scan_en at 1 in functional operation and at 0 from then on (case A): the functional
+    // value of scan_en is not acted on, so every group stays stopped after the end of cycle T + 1.
+    reset_functional();
+    @(negedge clk); scan_en = 1;
+    edges(6);
+    @(negedge clk); test_mode = 1; scan_en = 0;
+    start = pulsed.size();
+    edges(40);
+    for (int i = start + 2; i < pulsed.size(); i++)
+      if (pulsed[i] !== 4'b0000) begin
+        $display("ERROR case A: groups %b at the end of cycle T + %0d", pulsed[i], i - start); errors++;
+      end
+
+    // TEST MODE RISES with scan_en at 1 before and after (case B): c is the first cycle of test_mode at 1, so group
+    // k takes its first shift edge at the end of cycle T + 10 + k, and none ends cycles T + 2 to T + 9.
+    @(negedge clk); test_mode = 0; scan_en = 0;
+    reset_functional();
+    @(negedge clk); scan_en = 1;
+    edges(6);
+    @(negedge clk); test_mode = 1;
+    start = pulsed.size();
+    edges(30);
+    for (int j = 2; j < 30; j++) begin
+      logic [3:0] expected;
+      expected = j < 10 ? 4'b0000 : 4'b0001 << ((j - 10) % 4);
+      if (pulsed[start + j] !== expected) begin
+        $display("ERROR case B: groups %b at the end of cycle T + %0d, expected %b", pulsed[start + j], j, expected);
+        errors++;
+      end
+    end
+    @(negedge clk); test_mode = 0; scan_en = 0;
+    edges(3);
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
