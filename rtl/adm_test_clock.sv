@@ -27,7 +27,7 @@ module adm_test_clock (
   logic [3:0]  stop_count_next;
   logic [1:0]  capture_count;
   logic [1:0]  capture_count_next;
-  logic        scan_en_sample;
+  logic        scan_en_sample;       // the pin, held at 0 while test_mode is 0
   logic        scan_en_active;       // scan enable in force, taken from the sample at each stop
   logic        scan_enable_q;
   logic        scan_en_active_next;
@@ -36,6 +36,8 @@ module adm_test_clock (
   logic [3:0]  group_enable_next;
   logic [3:0]  enable_top;
   logic [31:0] enable_pipe;
+  logic [3:0]  gate_enable_top;
+  logic [31:0] gate_enable_pipe;
 
   // The controller runs on the free clock, so it delays the reset by four cycles itself to leave reset
   // together with the registers behind the gates.
@@ -126,7 +128,7 @@ module adm_test_clock (
       phase <= phase_next;
       stop_count <= stop_count_next;
       capture_count <= capture_count_next;
-      scan_en_sample <= scan_en;
+      scan_en_sample <= scan_en && test_mode;
       scan_en_active <= scan_en_active_next;
       scan_enable_q <= scan_en_active;
     end
@@ -149,50 +151,55 @@ module adm_test_clock (
     end
   end
 
+  // The enable registers have no power-up value and take their first value at the first clk edge, so with
+  // test_mode at 0 every gate passes clk whatever they hold, from the first edge on.
+  assign gate_enable_top = enable_top | {4{!test_mode}};
+  assign gate_enable_pipe = enable_pipe | {32{!test_mode}};
+
   // STAGGER GATES
-  adm_clock_gate u_gate_top_g0 (.clk(clk), .enable(enable_top[0]), .test_enable(1'b0), .gated_clk(clk_top[0]));
-  adm_clock_gate u_gate_top_g1 (.clk(clk), .enable(enable_top[1]), .test_enable(1'b0), .gated_clk(clk_top[1]));
-  adm_clock_gate u_gate_top_g2 (.clk(clk), .enable(enable_top[2]), .test_enable(1'b0), .gated_clk(clk_top[2]));
-  adm_clock_gate u_gate_top_g3 (.clk(clk), .enable(enable_top[3]), .test_enable(1'b0), .gated_clk(clk_top[3]));
+  adm_clock_gate u_gate_top_g0 (.clk(clk), .enable(gate_enable_top[0]), .test_enable(1'b0), .gated_clk(clk_top[0]));
+  adm_clock_gate u_gate_top_g1 (.clk(clk), .enable(gate_enable_top[1]), .test_enable(1'b0), .gated_clk(clk_top[1]));
+  adm_clock_gate u_gate_top_g2 (.clk(clk), .enable(gate_enable_top[2]), .test_enable(1'b0), .gated_clk(clk_top[2]));
+  adm_clock_gate u_gate_top_g3 (.clk(clk), .enable(gate_enable_top[3]), .test_enable(1'b0), .gated_clk(clk_top[3]));
 
-  adm_clock_gate u_gate_pipe0_g0 (.clk(clk), .enable(enable_pipe[0]), .test_enable(1'b0), .gated_clk(clk_pipe[0]));
-  adm_clock_gate u_gate_pipe0_g1 (.clk(clk), .enable(enable_pipe[1]), .test_enable(1'b0), .gated_clk(clk_pipe[1]));
-  adm_clock_gate u_gate_pipe0_g2 (.clk(clk), .enable(enable_pipe[2]), .test_enable(1'b0), .gated_clk(clk_pipe[2]));
-  adm_clock_gate u_gate_pipe0_g3 (.clk(clk), .enable(enable_pipe[3]), .test_enable(1'b0), .gated_clk(clk_pipe[3]));
+  adm_clock_gate u_gate_pipe0_g0 (.clk(clk), .enable(gate_enable_pipe[0]), .test_enable(1'b0), .gated_clk(clk_pipe[0]));
+  adm_clock_gate u_gate_pipe0_g1 (.clk(clk), .enable(gate_enable_pipe[1]), .test_enable(1'b0), .gated_clk(clk_pipe[1]));
+  adm_clock_gate u_gate_pipe0_g2 (.clk(clk), .enable(gate_enable_pipe[2]), .test_enable(1'b0), .gated_clk(clk_pipe[2]));
+  adm_clock_gate u_gate_pipe0_g3 (.clk(clk), .enable(gate_enable_pipe[3]), .test_enable(1'b0), .gated_clk(clk_pipe[3]));
 
-  adm_clock_gate u_gate_pipe1_g0 (.clk(clk), .enable(enable_pipe[4]), .test_enable(1'b0), .gated_clk(clk_pipe[4]));
-  adm_clock_gate u_gate_pipe1_g1 (.clk(clk), .enable(enable_pipe[5]), .test_enable(1'b0), .gated_clk(clk_pipe[5]));
-  adm_clock_gate u_gate_pipe1_g2 (.clk(clk), .enable(enable_pipe[6]), .test_enable(1'b0), .gated_clk(clk_pipe[6]));
-  adm_clock_gate u_gate_pipe1_g3 (.clk(clk), .enable(enable_pipe[7]), .test_enable(1'b0), .gated_clk(clk_pipe[7]));
+  adm_clock_gate u_gate_pipe1_g0 (.clk(clk), .enable(gate_enable_pipe[4]), .test_enable(1'b0), .gated_clk(clk_pipe[4]));
+  adm_clock_gate u_gate_pipe1_g1 (.clk(clk), .enable(gate_enable_pipe[5]), .test_enable(1'b0), .gated_clk(clk_pipe[5]));
+  adm_clock_gate u_gate_pipe1_g2 (.clk(clk), .enable(gate_enable_pipe[6]), .test_enable(1'b0), .gated_clk(clk_pipe[6]));
+  adm_clock_gate u_gate_pipe1_g3 (.clk(clk), .enable(gate_enable_pipe[7]), .test_enable(1'b0), .gated_clk(clk_pipe[7]));
 
-  adm_clock_gate u_gate_pipe2_g0 (.clk(clk), .enable(enable_pipe[8]), .test_enable(1'b0), .gated_clk(clk_pipe[8]));
-  adm_clock_gate u_gate_pipe2_g1 (.clk(clk), .enable(enable_pipe[9]), .test_enable(1'b0), .gated_clk(clk_pipe[9]));
-  adm_clock_gate u_gate_pipe2_g2 (.clk(clk), .enable(enable_pipe[10]), .test_enable(1'b0), .gated_clk(clk_pipe[10]));
-  adm_clock_gate u_gate_pipe2_g3 (.clk(clk), .enable(enable_pipe[11]), .test_enable(1'b0), .gated_clk(clk_pipe[11]));
+  adm_clock_gate u_gate_pipe2_g0 (.clk(clk), .enable(gate_enable_pipe[8]), .test_enable(1'b0), .gated_clk(clk_pipe[8]));
+  adm_clock_gate u_gate_pipe2_g1 (.clk(clk), .enable(gate_enable_pipe[9]), .test_enable(1'b0), .gated_clk(clk_pipe[9]));
+  adm_clock_gate u_gate_pipe2_g2 (.clk(clk), .enable(gate_enable_pipe[10]), .test_enable(1'b0), .gated_clk(clk_pipe[10]));
+  adm_clock_gate u_gate_pipe2_g3 (.clk(clk), .enable(gate_enable_pipe[11]), .test_enable(1'b0), .gated_clk(clk_pipe[11]));
 
-  adm_clock_gate u_gate_pipe3_g0 (.clk(clk), .enable(enable_pipe[12]), .test_enable(1'b0), .gated_clk(clk_pipe[12]));
-  adm_clock_gate u_gate_pipe3_g1 (.clk(clk), .enable(enable_pipe[13]), .test_enable(1'b0), .gated_clk(clk_pipe[13]));
-  adm_clock_gate u_gate_pipe3_g2 (.clk(clk), .enable(enable_pipe[14]), .test_enable(1'b0), .gated_clk(clk_pipe[14]));
-  adm_clock_gate u_gate_pipe3_g3 (.clk(clk), .enable(enable_pipe[15]), .test_enable(1'b0), .gated_clk(clk_pipe[15]));
+  adm_clock_gate u_gate_pipe3_g0 (.clk(clk), .enable(gate_enable_pipe[12]), .test_enable(1'b0), .gated_clk(clk_pipe[12]));
+  adm_clock_gate u_gate_pipe3_g1 (.clk(clk), .enable(gate_enable_pipe[13]), .test_enable(1'b0), .gated_clk(clk_pipe[13]));
+  adm_clock_gate u_gate_pipe3_g2 (.clk(clk), .enable(gate_enable_pipe[14]), .test_enable(1'b0), .gated_clk(clk_pipe[14]));
+  adm_clock_gate u_gate_pipe3_g3 (.clk(clk), .enable(gate_enable_pipe[15]), .test_enable(1'b0), .gated_clk(clk_pipe[15]));
 
-  adm_clock_gate u_gate_pipe4_g0 (.clk(clk), .enable(enable_pipe[16]), .test_enable(1'b0), .gated_clk(clk_pipe[16]));
-  adm_clock_gate u_gate_pipe4_g1 (.clk(clk), .enable(enable_pipe[17]), .test_enable(1'b0), .gated_clk(clk_pipe[17]));
-  adm_clock_gate u_gate_pipe4_g2 (.clk(clk), .enable(enable_pipe[18]), .test_enable(1'b0), .gated_clk(clk_pipe[18]));
-  adm_clock_gate u_gate_pipe4_g3 (.clk(clk), .enable(enable_pipe[19]), .test_enable(1'b0), .gated_clk(clk_pipe[19]));
+  adm_clock_gate u_gate_pipe4_g0 (.clk(clk), .enable(gate_enable_pipe[16]), .test_enable(1'b0), .gated_clk(clk_pipe[16]));
+  adm_clock_gate u_gate_pipe4_g1 (.clk(clk), .enable(gate_enable_pipe[17]), .test_enable(1'b0), .gated_clk(clk_pipe[17]));
+  adm_clock_gate u_gate_pipe4_g2 (.clk(clk), .enable(gate_enable_pipe[18]), .test_enable(1'b0), .gated_clk(clk_pipe[18]));
+  adm_clock_gate u_gate_pipe4_g3 (.clk(clk), .enable(gate_enable_pipe[19]), .test_enable(1'b0), .gated_clk(clk_pipe[19]));
 
-  adm_clock_gate u_gate_pipe5_g0 (.clk(clk), .enable(enable_pipe[20]), .test_enable(1'b0), .gated_clk(clk_pipe[20]));
-  adm_clock_gate u_gate_pipe5_g1 (.clk(clk), .enable(enable_pipe[21]), .test_enable(1'b0), .gated_clk(clk_pipe[21]));
-  adm_clock_gate u_gate_pipe5_g2 (.clk(clk), .enable(enable_pipe[22]), .test_enable(1'b0), .gated_clk(clk_pipe[22]));
-  adm_clock_gate u_gate_pipe5_g3 (.clk(clk), .enable(enable_pipe[23]), .test_enable(1'b0), .gated_clk(clk_pipe[23]));
+  adm_clock_gate u_gate_pipe5_g0 (.clk(clk), .enable(gate_enable_pipe[20]), .test_enable(1'b0), .gated_clk(clk_pipe[20]));
+  adm_clock_gate u_gate_pipe5_g1 (.clk(clk), .enable(gate_enable_pipe[21]), .test_enable(1'b0), .gated_clk(clk_pipe[21]));
+  adm_clock_gate u_gate_pipe5_g2 (.clk(clk), .enable(gate_enable_pipe[22]), .test_enable(1'b0), .gated_clk(clk_pipe[22]));
+  adm_clock_gate u_gate_pipe5_g3 (.clk(clk), .enable(gate_enable_pipe[23]), .test_enable(1'b0), .gated_clk(clk_pipe[23]));
 
-  adm_clock_gate u_gate_pipe6_g0 (.clk(clk), .enable(enable_pipe[24]), .test_enable(1'b0), .gated_clk(clk_pipe[24]));
-  adm_clock_gate u_gate_pipe6_g1 (.clk(clk), .enable(enable_pipe[25]), .test_enable(1'b0), .gated_clk(clk_pipe[25]));
-  adm_clock_gate u_gate_pipe6_g2 (.clk(clk), .enable(enable_pipe[26]), .test_enable(1'b0), .gated_clk(clk_pipe[26]));
-  adm_clock_gate u_gate_pipe6_g3 (.clk(clk), .enable(enable_pipe[27]), .test_enable(1'b0), .gated_clk(clk_pipe[27]));
+  adm_clock_gate u_gate_pipe6_g0 (.clk(clk), .enable(gate_enable_pipe[24]), .test_enable(1'b0), .gated_clk(clk_pipe[24]));
+  adm_clock_gate u_gate_pipe6_g1 (.clk(clk), .enable(gate_enable_pipe[25]), .test_enable(1'b0), .gated_clk(clk_pipe[25]));
+  adm_clock_gate u_gate_pipe6_g2 (.clk(clk), .enable(gate_enable_pipe[26]), .test_enable(1'b0), .gated_clk(clk_pipe[26]));
+  adm_clock_gate u_gate_pipe6_g3 (.clk(clk), .enable(gate_enable_pipe[27]), .test_enable(1'b0), .gated_clk(clk_pipe[27]));
 
-  adm_clock_gate u_gate_pipe7_g0 (.clk(clk), .enable(enable_pipe[28]), .test_enable(1'b0), .gated_clk(clk_pipe[28]));
-  adm_clock_gate u_gate_pipe7_g1 (.clk(clk), .enable(enable_pipe[29]), .test_enable(1'b0), .gated_clk(clk_pipe[29]));
-  adm_clock_gate u_gate_pipe7_g2 (.clk(clk), .enable(enable_pipe[30]), .test_enable(1'b0), .gated_clk(clk_pipe[30]));
-  adm_clock_gate u_gate_pipe7_g3 (.clk(clk), .enable(enable_pipe[31]), .test_enable(1'b0), .gated_clk(clk_pipe[31]));
+  adm_clock_gate u_gate_pipe7_g0 (.clk(clk), .enable(gate_enable_pipe[28]), .test_enable(1'b0), .gated_clk(clk_pipe[28]));
+  adm_clock_gate u_gate_pipe7_g1 (.clk(clk), .enable(gate_enable_pipe[29]), .test_enable(1'b0), .gated_clk(clk_pipe[29]));
+  adm_clock_gate u_gate_pipe7_g2 (.clk(clk), .enable(gate_enable_pipe[30]), .test_enable(1'b0), .gated_clk(clk_pipe[30]));
+  adm_clock_gate u_gate_pipe7_g3 (.clk(clk), .enable(gate_enable_pipe[31]), .test_enable(1'b0), .gated_clk(clk_pipe[31]));
 
 endmodule
