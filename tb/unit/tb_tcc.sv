@@ -173,9 +173,8 @@ module tb_tcc;
       if (pulsed[first] !== 4'b0001) begin $display("ERROR restart"); errors++; end
     end
 
-    // back to functional mode
+    // back to functional mode: every group from the edge that ends the cycle in which test_mode falls
     @(negedge clk); test_mode = 0; scan_en = 0;
-    edges(3);
     start = pulsed.size();
     edges(10);
     for (int i = start; i < pulsed.size(); i++) if (pulsed[i] !== 4'b1111) begin $display("ERROR func after test"); errors++; end
@@ -188,6 +187,10 @@ module tb_tcc;
     @(negedge clk); test_mode = 1; scan_en = 0;
     start = pulsed.size();
     edges(40);
+    if (pulsed[start] !== 4'b1111 || pulsed[start + 1] !== 4'b0000) begin
+      $display("ERROR case A: groups %b and %b at the ends of cycles T and T + 1", pulsed[start], pulsed[start + 1]);
+      errors++;
+    end
     for (int i = start + 2; i < pulsed.size(); i++)
       if (pulsed[i] !== 4'b0000) begin
         $display("ERROR case A: groups %b at the end of cycle T + %0d", pulsed[i], i - start); errors++;
@@ -202,16 +205,19 @@ module tb_tcc;
     @(negedge clk); test_mode = 1;
     start = pulsed.size();
     edges(30);
-    for (int j = 2; j < 30; j++) begin
+    for (int j = 0; j < 30; j++) begin
       logic [3:0] expected;
-      expected = j < 10 ? 4'b0000 : 4'b0001 << ((j - 10) % 4);
+      expected = j == 0 ? 4'b1111 : j < 10 ? 4'b0000 : 4'b0001 << ((j - 10) % 4);
       if (pulsed[start + j] !== expected) begin
         $display("ERROR case B: groups %b at the end of cycle T + %0d, expected %b", pulsed[start + j], j, expected);
         errors++;
       end
     end
     @(negedge clk); test_mode = 0; scan_en = 0;
+    start = pulsed.size();
     edges(3);
+    for (int i = start; i < pulsed.size(); i++)
+      if (pulsed[i] !== 4'b1111) begin $display("ERROR groups %b after test_mode fell", pulsed[i]); errors++; end
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", errors);
