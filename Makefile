@@ -9,7 +9,7 @@ include flow/flow.mk
 include protocol/model.mk
 include tools/checks.mk
 
-.PHONY: all check bench mutants hol-bench unit unit-tcc unit-plane early syn place signoff handoff clean
+.PHONY: all check bench mutants hol-bench rate-bench unit unit-tcc unit-plane early syn place signoff handoff clean
 
 all: place
 
@@ -232,6 +232,31 @@ hol-bench:
 	$(HOL_DIR)/obj/Vadm_hol_tb +period_ns=1.25 > $(HOL_DIR)/run.log 2>&1
 	grep -E "FIGURE|BENCH" $(HOL_DIR)/run.log
 	grep -qx "BENCH PASS" $(HOL_DIR)/run.log && ! grep -q "BENCH FAIL" $(HOL_DIR)/run.log
+
+# BANK RATE BENCH
+# The testbench's banks run with every pipeline's ingress entries in two banks and in one, at four seeds each.
+# It measures a listed miss, so each run's figures and verdict are printed, and the target fails only on a run
+# that gives no figure or no verdict. The bench is compiled without optimization, which builds it in under two
+# minutes where the default level spends some sixteen on one large generated file.
+RATE_DIR = build/rate
+RATE_BANKS = 2 1
+RATE_SEEDS = 1 2 3 4
+rate-bench:
+	mkdir -p $(RATE_DIR)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module adm_tb -Mdir $(RATE_DIR)/obj \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" tb/adm_shift_window.sv models/*.sv rtl/*.sv tb/adm_ref_model.sv \
+	  tb/adm_tb.sv > $(RATE_DIR)/build.log 2>&1 || { tail -20 $(RATE_DIR)/build.log; exit 1; }
+	@failed=0; for banks in $(RATE_BANKS); do for seed in $(RATE_SEEDS); do \
+	  log=$(RATE_DIR)/banks$${banks}_seed$${seed}.log; \
+	  $(RATE_DIR)/obj/Vadm_tb +test=banks +banks=$$banks +seed=$$seed > $$log 2>&1; \
+	  rate=$$(sed -n 's/^FIGURE bank_rate_milli //p' $$log); \
+	  low=$$(sed -n 's/^FIGURE desc_ready_low_cycles //p' $$log); \
+	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log); \
+	  echo "banks $$banks seed $$seed: bank_rate_milli $${rate:-none}, desc_ready_low_cycles $${low:-none}," \
+	    "$${verdict:-no verdict}"; \
+	  { grep '^rates by pipeline' $$log; grep '^MISMATCH' $$log | head -3; } | sed 's/^/  /'; \
+	  [ -n "$$rate" ] && [ -n "$$low" ] && [ -n "$$verdict" ] || failed=1; \
+	done; done; exit $$failed
 
 # UNIT BENCHES
 # The test clock controller in all three modes (groups clocked per edge, stop windows, capture pulses) and one

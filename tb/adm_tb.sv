@@ -14,6 +14,7 @@ module adm_tb;
   localparam int ROTATE = -1;           // destinations of cells that follow a global pattern
   localparam int MEET_STEADY = -2;
   localparam int MEET_BURST = -3;
+  localparam int STEP = -4;
 
   // CLOCK
   real period_ns;
@@ -93,6 +94,7 @@ module adm_tb;
   int release_idle_pct [8];
   bit release_from_pool [8];
   bit release_started [8];              // auto release runs on once the backlog has built up
+  bit release_by_cycle;                 // auto releases follow the banks run's source order
   int release_pick [8];                 // place in the pool of the cell on offer
   int verdict_ready_pct [8];
   bit [8:0] tag_next [8];
@@ -132,10 +134,11 @@ module adm_tb;
   // Each ingress view takes one remote credit a cycle, so the releases of the eight pipelines must credit
   // eight different source pipelines in every cycle. Pipeline p takes the oldest cell of source p - 1 - k,
   // with k stepped every four cycles on the global count as the traffic's rotation is, which makes the
-  // sources a permutation in every cycle. Without a cell of that source it takes the oldest.
+  // sources a permutation in every cycle. The banks run takes source p + c in cycle c instead, to match its
+  // cells' destinations. Without a cell of that source the oldest is taken.
   function automatic int release_choice(int p);
     int source;
-    source = (p + 7 - (cycle / 4) % 7) % 8;
+    source = release_by_cycle ? (p + cycle) % 8 : (p + 7 - (cycle / 4) % 7) % 8;
     for (int i = 0; i < release_pool[p].size(); i++)
       if (release_pool[p][i][47:45] == source[2:0])
         return i;
@@ -195,6 +198,8 @@ module adm_tb;
         else if (desc_queue[p].size() > 0) begin
           if (desc_queue[p][0].route != 0) begin
             desc_queue[p][0].data[62:60] = 3'(route_destination(desc_queue[p][0].route, p, cycle + 1));
+            if (desc_queue[p][0].route == -STEP)
+              desc_queue[p][0].data[53:52] = desc_queue[p][0].data[57:56] ^ 2'(cycle + 1);
             desc_queue[p][0].route = 0;
           end
           desc_valid[p] <= 1'b1;
@@ -370,7 +375,9 @@ module adm_tb;
   // A cell sent to ROTATE takes destination p + 1 + k in the cycle it is first offered, with k stepped every
   // four cycles on the global count. The offers of the eight pipelines then form a permutation in every cycle,
   // also after one of them was held back, which a destination fixed when queued would not. MEET_STEADY and
-  // MEET_BURST follow the two patterns of the contention run in the same way.
+  // MEET_BURST follow the two patterns of the contention run in the same way. A cell sent to STEP takes
+  // destination p + c in its first offer cycle c, and the low bits of its queue put its egress entry in bank
+  // c mod 4.
   function automatic void send_cell(int p, int dst, int dst_port, int queue, int src_port, int pg, int size,
                                     int gap = 0);
     send(p, cell_word(dst < 0 ? 0 : dst, dst_port, queue, src_port, pg, size), gap, dst < 0 ? -dst : 0);
@@ -437,6 +444,7 @@ module adm_tb;
   endtask
 
   function automatic void defaults();
+    release_by_cycle = 1'b0;
     for (int p = 0; p < 8; p++) begin
       release_auto[p] = 1'b0;
       release_backlog[p] = 0;
@@ -776,6 +784,80 @@ module adm_tb;
     final_check();
   endtask
 
+  // Priority group of the cells of one port in the banks run. The ingress bank is port[1:0] XOR group[1:0], so
+  // groups port + 1 and port + 5 fall in banks 1 and 3, groups port[1:0] and port[1:0] + 4 in bank 0, and groups
+  // port + 1 to port + 4 in all four banks.
+  function automatic int bank_pg(int banks, int port, int choice);
+    case (banks)
+      1: return port % 4 + 4 * choice;
+      4: return (port + 1 + choice) % 8;
+      default: return (port + 1 + 4 * choice) % 8;
+    endcase
+  endfunction
+
+  // Size-1 cells at full rate on every link, with the ingress entries of every pipeline in one, two or four
+  // banks (+banks=1, 2 or 4). The remote credits of such traffic drain only in cycles without a lookup to their
+  // bank, so fewer banks give a lower rate once the credit queues have filled.
+  task automatic test_banks();
+    int banks;
+    int cells;
+    int warm_up;
+    int window;
+    int desc_rate;
+    int release_rate;
+    int rollback_rate;
+    int low_cycles;
+    int misses;
+    string rates;
+
+    banks = 2;
+    void'($value$plusargs("banks=%d", banks));
+    if (banks != 1 && banks != 2 && banks != 4) begin
+      bench_fail($sformatf("+banks=%0d, where only 1, 2 and 4 are run", banks));
+      finish();
+    end
+    $display("ingress entries in %0d banks", banks);
+
+    start();
+    for (int p = 0; p < 8; p++) begin
+      for (int port = 0; port < 16; port++)
+        for (int choice = 0; choice < ((banks == 4) ? 4 : 2); choice++)
+          ingress_threshold(p, port, bank_pg(banks, port, choice), 8191, COUNT_LIMIT, 0, 1'b0, 7);
+      pool_size(p, 1, COUNT_LIMIT);
+    end
+    settle();
+
+    // The queues hold enough cells for the warm-up and the whole window even at full rate.
+    warm_up = 600;
+    window = 3000;
+    cells = warm_up + window + 200;
+    release_by_cycle = 1'b1;
+    auto_release(64);
+    for (int c = 0; c < cells; c++)
+      for (int p = 0; p < 8; p++) begin
+        int port;
+        port = $urandom_range(0, 15);
+        send_cell(p, STEP, $urandom_range(0, 14), 4 * $urandom_range(0, 3), port,
+                  bank_pg(banks, port, $urandom_range(0, (banks == 4) ? 3 : 1)), 1);
+      end
+    wait_queues_below(cells - warm_up);
+    desc_low_cycles = 0;
+    misses = release_misses;
+    measure(window, desc_rate, release_rate, rollback_rate);
+    low_cycles = desc_low_cycles;
+    misses = release_misses - misses;
+
+    rates = "";
+    for (int p = 0; p < 8; p++)
+      rates = {rates, $sformatf(" %0d/%0d", count_desc[p] * 1000 / window, count_release[p] * 1000 / window)};
+    $display("rates by pipeline (descriptors/releases):%s", rates);
+    $display("%0d auto releases in the window left the source order", misses);
+    $display("FIGURE desc_ready_low_cycles %0d", low_cycles);
+    require_rate("bank_rate_milli", desc_rate < release_rate ? desc_rate : release_rate);
+    settle();
+    final_check();
+  endtask
+
   // Pipelines 0, 1 and 2 meet pipeline 3 every third cycle and otherwise share 4, 5 and 6 with pipeline 7,
   // while 3 feeds 7 and 4 to 6 feed 0 to 2. Every destination takes three cells in every three cycles.
   function automatic int three_to_one_steady(int p, int c);
@@ -823,6 +905,7 @@ module adm_tb;
     case (route)
       1: return (p + 1 + (c / 4) % 7) % 8;
       2: return three_to_one_steady(p, c);
+      4: return (p + c) % 8;
       default: return three_to_one(p, c);
     endcase
   endfunction
@@ -1799,6 +1882,7 @@ module adm_tb;
     case (name)
       "workload": test_workload();
       "classes": test_classes_r2();
+      "banks": test_banks();
       "contention": test_contention_r5();
       "config": test_config_r3();
       "saturation": test_saturation_r4();
