@@ -126,8 +126,14 @@ if {$sdc_mode eq "shift"} {
 
 # The reset is registered twice at the spine end, so it takes the core budget of the scan ports.
 set core_test_delay [expr {$core_period * 0.4}]
-set_input_delay {*}$core -max $core_test_delay [get_ports {rst_n scan_en test_mode}]
-set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en test_mode}]
+set_input_delay {*}$core -max $core_test_delay [get_ports {rst_n scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
+
+# test_mode reaches the stagger gates, which sit near the root of the clock tree, and the partitions' scan
+# enable through one gate, both within the cycle in which it falls. It gets half of that budget.
+set mode_delay [expr {$core_period * 0.2}]
+set_input_delay {*}$core -max $mode_delay [get_ports test_mode]
+set_input_delay {*}$core -min 0 [get_ports test_mode]
 
 # SCAN PORTS
 # Chain bit b is chain b%16 of partition b/16 below 128, and top chain b-128 above. Partition chain c lies in

@@ -174,6 +174,53 @@ proc build_tree {root_net name} {
   [lindex $loads 0] connect $root_net
 }
 
+# STAGGER GATE ENABLES
+# A stagger gate's enable is its register ORed with the inverse of test_mode, and test_mode comes from its pin
+# in the late part of the cycle, with the gates early on the clock tree. Global placement left some of these
+# ORs and registers 260 um from their gates, so both move next to the gate before the test_mode tree gathers
+# its sinks.
+set moved 0
+foreach gate [$::block getInsts] {
+  if {![string match "u_tcc.u_gate_*" [$gate getName]] || ![string match "ICG*" [[$gate getMaster] getName]]} {
+    continue
+  }
+  lassign [pin_location [$gate findITerm ENA]] x y
+  set net [[$gate findITerm ENA] getNet]
+  set logic {}
+  while {$net ne "NULL"} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match "u_tcc.enable_*" [$driver getName]]} {
+      break
+    }
+    lappend logic $driver
+    set net "NULL"
+    if {[is_repeater $driver]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal] && [string match "u_tcc.enable_*" [[$other getInst] getName]]} {
+              lappend logic [$other getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach inst $logic {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts "place_top: $moved cells of the stagger gates' enables moved to their gates"
+
 # SCAN ENABLE
 # The root is the first driver ahead of the partitions' scan_en pins that is neither a buffer nor an
 # inverter.
