@@ -60,6 +60,17 @@ check-group-spread-faults:
 	tests/cases/group_spread_faults.py $(SPREAD_SIGNOFF) --views $(SPREAD_VIEWS) --budget $(GROUP_SPREAD_BUDGET_PS) \
 	  --out $(SPREAD_OUT)/faults
 
+# MODE CHANGE TIMING
+# The paths from test_mode, which every sign-off mode holds by case analysis, flat at SS and FF with the
+# constraints of all modes, and a session with test_mode's budget raised to 90 % of the period, which must miss.
+MODE_PIPE_SIGNOFF ?= build/signoff/adm_pipe
+MODE_TOP_SIGNOFF ?= build/signoff/adm_top
+MODE_OUT ?= build/checks/mode_change_timing
+
+.PHONY: check-mode-change-timing
+check-mode-change-timing:
+	checks/mode_change_timing $(MODE_PIPE_SIGNOFF) $(MODE_TOP_SIGNOFF) --out $(MODE_OUT)
+
 # DRC WINDOWS
 # The sign-off DRC draws a share of the die's windows. This lists which of the partition's memories lay inside
 # a window of the DRC runs named in DRC_RUNS (sign-off output folders), and fails while one never has. The top's
