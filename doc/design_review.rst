@@ -176,8 +176,8 @@ It recomputed the plan's pin, outline, power and pool figures and found them in 
    * - V3
      - Outside the change. A bank's read port serves lookups and credit drains. With every lookup on one entry, credits to another entry of the same bank merge into one slot that never fills, so they wait, and the shared totals stay high, for as long as the lookups last.
      - medium
-     - None in this design. Full rate is promised only while no credit queue is full, and the waiting credits drain in the first cycle without a lookup to that bank. A forced drain by age would remove the wait. Open.
-     - not covered
+     - None in this design. The waiting credits drain in the first cycle without a lookup to that bank. *Creedite-ADM interface*, Throughput, states the rate of traffic whose entries fall in one or two banks, which misses the specification's rate. A forced drain by age would remove the wait. Open.
+     - testbench run ``banks`` (``make rate-bench``), which measures the rate with the entries in two banks and in one
    * - V4
      - The plan did not say that a reset must follow test mode, and a credit counter left at 7 by scan would overwrite a buffer slot.
      - low

@@ -81,7 +81,8 @@ ports                                                  kind                   de
 ``release_ready``                                      output                 625 ps                func, capture
 ``thru_in``                                            input                  650 ps                func, capture
 ``thru_out``                                           output                 600 ps                func, capture
-``rst_n``, ``scan_en``, ``test_mode``                  input                  500 ps                all
+``rst_n``, ``scan_en``                                input                  500 ps                all
+``test_mode``                                         input                  250 ps                all
 ``scan_in``, ``scan_out`` at ``clk``                   input, output          500 ps                func, capture
 ``scan_in``, ``scan_out`` at ``shift_phk``             input, output          2.0 ns                shift
 =====================================================  =====================  ====================  ===============
@@ -176,7 +177,7 @@ Reset
 It must be low for at least 8 cycles of ``clk``.
 Every register with a reset enters reset 4 cycles after ``rst_n`` falls at the pin and leaves it 4 cycles after it rises, all in the same cycle.
 
-* ``desc_ready`` and ``release_ready`` are low from the fourth cycle after ``rst_n`` falls. Transfers in the four cycles before that, and everything in flight, are lost without a verdict.
+* ``desc_ready`` and ``release_ready`` are low from the fourth cycle after ``rst_n`` falls. With ``F`` the first cycle of ``rst_n`` low at the pin, a release taken in cycles ``F`` to ``F + 3`` is lost. Verdicts still show up to cycle ``F + 4``, including that of a configuration that completes at once and was taken in cycle ``F``. Every descriptor whose verdict has not been transferred by the end of cycle ``F + 4`` is lost without a verdict.
 * After reset the partitions clear their counters and thresholds in 256 cycles. With ``R`` the first cycle of ``rst_n`` high at the pin, ``desc_ready`` and ``release_ready`` rise in cycle ``R + 261``.
 * Thresholds and pool sizes are zero after reset, so software must configure them before cells of nonzero size can be accepted.
 * The through bus has no reset and keeps passing data during reset.
@@ -308,7 +309,7 @@ top k           ``scan_in[128+k]``, ``scan_out[128+k]``    ``k/2`` of the top
 
 No chain leaves its group or its level, so no shift path crosses a phase or a level boundary.
 The tester drives ``clk`` at 1.25 ns throughout and holds ``test_mode`` at 1 while it tests.
-The controller samples ``scan_en`` at every edge of ``clk``, and it switches the scan enable of the flops only while every group is stopped.
+The controller samples ``scan_en`` at every edge of ``clk`` while ``test_mode`` is 1, and it switches the scan enable of the flops only while every group is stopped.
 With ``c`` the first cycle in which a new value of ``scan_en`` is at the pin:
 
 ==============================  ================================================================================
@@ -332,7 +333,7 @@ A test session runs as follows.
 #. Shift the first pattern in over ``L`` frames, ``L`` being the longest chain.
 #. Change ``scan_en`` to 0 in the cycle before the last frame's group-3 edge, in cycle ``q - 1`` with the edge at the end of cycle ``q``. The launch and capture edges end cycles ``q + 9`` and ``q + 10``.
 #. Change ``scan_en`` to 1 in cycle ``q + 9``. Group 0 takes the first shift edge of the next frame at the end of cycle ``q + 19``, which unloads this pattern while the next one goes in.
-#. After the last unload set ``test_mode`` to 0, and every group takes ``clk`` again from the next cycle. Then apply a reset of at least 8 cycles before any functional traffic, because every register, the credit counters among them, holds scan data, and the RTL's checks are armed again only by that reset.
+#. After the last unload set ``test_mode`` to 0. With ``T`` the first cycle of ``test_mode`` at 0, every group takes ``clk`` from the edge that ends cycle ``T``, and ``thru_out`` follows ``thru_in`` again from cycle ``T + 2``. Then apply a reset of at least 8 cycles before any functional traffic, because every register, the credit counters among them, holds scan data, and the RTL's checks are armed again only by that reset.
 
 A pattern thus takes ``4 L + 18`` core cycles.
 With the longest chain of 727 flops (a top chain in the final netlist of ``top_signoff_04``) that is 2,926 cycles, 3.66 us.
@@ -369,7 +370,7 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle und
 
 * In every cycle the reservations of the eight pipelines go to eight different destination pipelines, and the ingress credits of the eight releases go to eight different source pipelines, as in a permutation that may change from cycle to cycle. Bursts in which sources meet one destination are carried at full rate only in the patterns given in *Creedite-ADM interface*, Throughput.
 * ``verdict_ready`` is high.
-* Lookups and credits spread over the four banks of each view. The bank of an entry is ``port[1:0] XOR pg[1:0]`` on ingress and ``port[1:0] XOR queue[1:0]`` on egress, and a credit drains only in a cycle in which no lookup uses its bank. Traffic whose entries cover the four banks evenly loads each bank's read port about half. Traffic at full rate whose entries fall in two banks, more than 8 of them per bank and credit source so that their credits do not all merge, loads both read ports exactly full. A credit queue (8 slots per source and bank on ingress) then fills now and then, and the view stops for a cycle. Choosing the priority group as ``port + 1`` or ``port + 5`` does this, and gave 995 milli in the ``classes`` run's uniform phase at some seeds (``pipe_signoff_04``).
+* Lookups and credits spread evenly over the four banks of each view. The bank of an entry is ``port[1:0] XOR pg[1:0]`` on ingress and ``port[1:0] XOR queue[1:0]`` on egress, and a credit drains only in a cycle in which no lookup uses its bank. Traffic whose entries cover the four banks evenly loads each bank's read port about half. With the ingress entries in two banks, as with priority groups ``port + 1`` or ``port + 5``, both read ports are about full, a credit queue (8 slots per source and bank on ingress) fills now and then, and the view stops for a cycle. The testbench's ``banks`` run then reads 989 to 999 milli per pipeline, and the ``classes`` run's uniform phase, which uses those groups, 995 milli at some seeds. With all the entries in one bank the credits wait behind the lookups, and the ``banks`` run reads 591 to 609 milli (``runs/rate_banks_01.rst``). The specification's rate of one admission, one release and one rollback a cycle is therefore missed for such traffic.
 
 Known limitations:
 

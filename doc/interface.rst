@@ -324,7 +324,7 @@ A configuration descriptor takes a place in descriptor order like a cell.
 * An ingress pool size write (target 3) is seen by every cell after it in descriptor order and by none before.
 * An egress pool size write (target 4) is seen by the reservations of every cell after it in descriptor order. Reservations of earlier cells, and those from other pipelines, may see either value.
 * An egress threshold write (target 2) is sent through the request plane to this pipeline's own egress view and retires when its answer returns. Reservations from this pipeline to its own egress view that come before it in descriptor order see the old word, and those after it see the new one. The order against reservations from other pipelines is set by the arbiter and is free.
-* Only one egress threshold write is in flight per pipeline. The descriptor intake holds a second one, and every descriptor behind it, until the own egress view has taken the first.
+* Only one egress threshold write is in flight per pipeline. The descriptor intake holds a second one, and every descriptor behind it, until the own egress view has taken the first. The second write waits in that holding queue, so ``desc_ready`` falls after at most one more descriptor.
 
 Verdict order and the tracker
 -----------------------------
@@ -332,20 +332,33 @@ Verdict order and the tracker
 Every descriptor takes a tracker entry at its transfer.
 Entries retire in descriptor order, at most one per cycle, and each retirement leads to exactly one verdict transfer, which comes later while ``verdict_ready`` is low.
 A cell is complete at its answer, or at its ingress result when dropped there. An ingress threshold write is complete at its ingress result, an egress threshold write at its answer, and every other configuration at once. All of them still retire in order.
-``desc_ready`` is low when all ``TRACKER_DEPTH`` entries (a parameter of ``adm_pipe``, 16 to 32) are taken, and an entry that retires can be taken again by a transfer in the next cycle.
+``TRACKER_DEPTH`` is a parameter of ``adm_pipe``, 16 to 32.
+Because the pin register shows a transfer only a cycle later, the tracker reserves an entry for every cycle in which ``desc_ready`` is high.
+``desc_ready`` is high in cycle ``n + 1`` when two counts are both met.
+First, the descriptors transferred up to cycle ``n - 1``, plus one if ``desc_ready`` is high in cycle ``n``, less the entries retired up to cycle ``n``, are fewer than ``TRACKER_DEPTH``.
+Second, on the same count the descriptors that wait in the intake's two-entry holding queue are fewer than two. Descriptors wait there while the ingress view is not ready.
+With one entry free, ``desc_ready`` is therefore low for a cycle after a ready cycle without a transfer.
 While ``verdict_ready`` is low, one more entry can retire into a holding register behind the verdict register, then nothing retires, the tracker fills, and ``desc_ready`` falls.
 Up to ``TRACKER_DEPTH`` + 2 descriptors can therefore lie between their transfer and their verdict's transfer.
 
 Throughput
 ----------
 
-Every pipeline sustains one descriptor, one release and one rollback a cycle when the traffic is admissible for the crossbar:
+Every pipeline sustains one descriptor, one release and one rollback a cycle when the traffic is admissible for the crossbar and spread over the counter banks:
 
 * In every cycle the reservations of the eight pipelines go to eight different destination pipelines, and the ingress credits of the eight releases go to eight different source pipelines, as in a permutation that may change from cycle to cycle.
-* ``verdict_ready`` is high, and ready is not held low by full credit queues.
+* ``verdict_ready`` is high.
+* The ingress entries of the cells fall evenly in the four banks of the ingress view, and their egress entries in those of the egress view. The bank of an entry is ``port[1:0] XOR pg[1:0]`` on ingress and ``port[1:0] XOR queue[1:0]`` on egress.
 
-Three sources that meet one destination in every third cycle, while the other destinations are loaded exactly full, are also carried at full rate.
-So are three sources that meet one destination in one cycle of every six within a rotating permutation, with that destination idle for the next two cycles, because a source that lost a meeting may send two messages in a later cycle. The same holds for the ingress credits of releases.
+A lookup owns its bank's read port, and a credit to another entry of that bank drains only in a cycle without a lookup to the bank (see `Where requests meet`_).
+Traffic whose entries fall in fewer banks therefore fills a credit queue now and then, and the view stops taking lookups until the queue drains.
+Such traffic gets 989 to 999 milli per pipeline with the entries in two banks, and 591 to 609 milli with all of them in one bank, where the releases fall behind the descriptors (testbench run ``banks`` at seeds 1 to 4, with cells of size 1 and a rotating permutation of destinations and of release sources).
+
+Two patterns in which three sources meet one destination are also carried at full rate, for reservations and for the ingress credits of releases alike:
+
+* Steady. In cycle ``j`` of every three, pipelines 0, 1 and 2 send to 3 when ``j`` = 0, and otherwise pipeline ``p`` sends to 4 + (``p`` + ``j`` - 1) mod 3. Pipeline 3 sends to 7, pipeline 7 sends to 4 + ``j``, and pipelines 4, 5 and 6 send to 0, 1 and 2.
+* Burst. Pipeline ``p`` sends to (``p`` + 1 + ``k``) mod 8, with ``k`` stepped every six cycles. In the first cycle of a step, pipelines 0, 1 and 2 all send to 3, and pipeline 3 then gets nothing for two cycles. The pipeline whose turn at 3 was taken sends, one a cycle, to the destinations of pipelines 0, 1 and 2 in that step other than 3.
+
 Other bursts in which several sources meet one destination may be carried below full rate even when every destination receives at most one message a cycle over the burst, because the crossbar's matching of two rounds is not a maximum matching.
 Traffic that offers one destination more than one message a cycle over time can't be carried at full rate by any crossbar, and the rate then follows the destination.
 
@@ -397,21 +410,23 @@ release transfer                       ``crd_out_valid``                        
 
 From these, with ``t`` the cycle of a descriptor's transfer and ``v`` the cycle in which its verdict first shows on ``verdict_valid``:
 
-==================================  ========================================
-event                               cycle in which it reaches its view
-==================================  ========================================
-ingress lookup, cell sent on        from ``t + 1`` to ``v - 17``
-ingress lookup, cell dropped        from ``t + 1`` to ``v - 5``
-egress lookup of the reservation    from ``t + 9`` to ``v - 9``
-rollback of a rejected cell         from ``u + 2`` to ``v + 2``
-egress credit of a release          from ``r + 2``, with ``r`` the release transfer
-ingress credit of a release         from ``r + 7`` in pipeline ``src_pipe``
-==================================  ========================================
+==============================================  ================================================
+event                                           cycle in which it reaches its view
+==============================================  ================================================
+ingress lookup, cell sent on                    from ``t + 1`` to ``v - 17``
+ingress lookup, cell dropped                    from ``t + 1`` to ``v - 5``
+egress lookup of the reservation                from ``t + 9`` to ``v - 9``
+egress threshold write at the own egress view   from ``t + 7`` to ``v - 9``
+rollback of a rejected cell                     from ``u + 2`` to ``v + 2``
+egress credit of a release                      from ``r + 2``, with ``r`` the release transfer
+ingress credit of a release                     from ``r + 7`` in pipeline ``src_pipe``
+==============================================  ================================================
 
 For the rollback, ``u`` is the cycle in which the verdict two places earlier in order was transferred.
 While ``verdict_ready`` stays high and the ingress view is ready, the rollback reaches the view in exactly cycle ``v``.
 
-Without contention a cell's verdict shows 18 cycles after its transfer, a dropped cell's 6 cycles after, and that of a configuration which completes at once 4 cycles after.
+Without contention a cell's verdict shows 18 cycles after its transfer, a dropped cell's 6 cycles after, an ingress threshold write's 6 cycles after, an egress threshold write's 16 cycles after, and that of a configuration which completes at once 4 cycles after.
+An egress threshold write's request leaves on ``req_out_valid`` 3 cycles after its transfer, where a cell's leaves after 5.
 Where the intervals of a lookup and a credit of one entry do not overlap, their order is fixed by the rules in `Counters`_.
 Where they overlap the order is free, and a testbench must accept the verdict that either order gives.
 Once all traffic has stopped and the credit queues have drained (64 idle cycles), every counter equals the charges that the verdicts report minus the credits given, whatever the order was, provided that no credit exceeded its counter.
@@ -456,7 +471,9 @@ The through bus is not reset.
 
 With ``F`` the first cycle in which ``rst_n`` is low at the top pin, the logic is in reset from cycle ``F + 4``.
 ``desc_ready`` and ``release_ready`` are low from cycle ``F + 4``, so no transfer is taken while the logic behind the port is in reset.
-A descriptor or release taken in cycles ``F`` to ``F + 3`` is lost, and so is everything in flight, without a verdict.
+A release taken in cycles ``F`` to ``F + 3`` is lost.
+Verdicts still show up to cycle ``F + 4``, including that of a configuration that completes at once and was taken in cycle ``F``.
+Every descriptor whose verdict has not been transferred by the end of cycle ``F + 4`` is lost without a verdict.
 ``verdict_valid`` is low from cycle ``F + 5`` until the first verdict after reset.
 
 The minimum reset length is 8 cycles of ``clk`` with ``rst_n`` low at the pin.
@@ -495,9 +512,9 @@ capture    1            0          every group takes two pulses of ``clk``, then
 =========  ===========  =========  ===========================================================
 
 ``clk`` runs at its functional period in every mode, and the test clock controller makes the group clocks from it.
-The controller samples ``scan_en`` in every cycle.
+The controller samples ``scan_en`` in every cycle of test mode, and holds the sample at 0 while ``test_mode`` is 0.
 The scan enable of every scan flop and every functional clock gate is a register of the controller ANDed with ``test_mode``. The register changes only while every group is stopped.
-While ``test_mode`` is 0 that scan enable is 0, from power-up on and before the first reset.
+While ``test_mode`` is 0 that scan enable is 0 and every group takes every edge of ``clk``, from power-up on and before the first reset.
 With ``c`` the first cycle in which a new value of ``scan_en`` is at the pin:
 
 =================================  ============================================================================
@@ -512,7 +529,8 @@ capture (``scan_en`` 0)            every group takes an edge at the ends of cycl
 * While shifting, a change of ``scan_en`` is acted on at the end of the current frame, after group 3 has taken its edge, so every group takes the same number of shift edges. The table then holds with ``c`` taken as the cycle before the one that ends with that last edge of group 3.
 * Once capture is over, every group stays stopped until ``scan_en`` changes again. A rising ``scan_en`` then starts the next shift after another stop window.
 * A change of ``scan_en`` inside a stop window starts the window again from that change.
-* When ``test_mode`` rises, ``scan_en`` at 1 starts a stop window and then shift, and ``scan_en`` at 0 leaves every group stopped. When ``test_mode`` falls, every group takes ``clk`` again from the next cycle.
+* When ``test_mode`` rises in cycle ``T``, every group still takes the edge that ends cycle ``T``. Then ``scan_en`` at 1 starts a stop window and shift, with ``c`` = ``T`` whatever ``scan_en`` was in functional operation, and ``scan_en`` at 0 leaves every group stopped.
+* When ``test_mode`` falls in cycle ``T``, every group takes ``clk`` from the edge that ends cycle ``T``, and ``thru_out`` follows ``thru_in`` again from cycle ``T + 2``.
 * ``scan_in`` of a chain is sampled at the edges of its group, and ``scan_out`` changes just after them. Its budget is 40% of the 5 ns shift period, counted from that group's edge.
 * Chain ``c`` of partition ``p`` is in stagger group ``c/4`` of that partition. Top chain ``k`` is in top group ``k/2``. No chain leaves its group or its level.
 * The scan flop has an inverting output, so a chain can invert its data. The chain definitions give each chain's length and inversion.

@@ -15,6 +15,7 @@ The model keeps every counter, threshold word, pool size and error flag of the e
 * Where the interface leaves the order of a credit and a lookup of one entry free, the model accepts the verdict that either order gives and follows the one the design took. Everywhere else a verdict has exactly one correct value.
 * At the end of every run the bench lets the credit queues drain and probes counters through the verdicts of reserved entries, and checks the pool sums and the error flags.
 * A protocol check on every link fails the run on a lost verdict, a verdict out of order, ``verdict_valid`` dropped before its transfer, or a transfer while the logic behind the port is in reset.
+* ``thru_out`` must equal ``thru_in`` of two cycles earlier in every cycle with ``test_mode`` at 0, from power-up on, and ``thru_in`` takes new random values in the first eight cycles of every run.
 * A watchdog ends a run that stops making progress.
 
 Bench runs
@@ -26,7 +27,7 @@ Each run is a plusarg of the one bench, and every run ends with ``BENCH PASS`` o
 run                 what it checks
 ==================  ================================================================================
 ``workload``        Every pipeline admits with remote reservations and releases in every cycle, then with egress rejects and rollbacks. Prints ``FIGURE throughput_milli``, the lowest of the three rates over the eight pipelines, which must be 1000, and gives the activity for power.
-``classes``         One priority group over all 16 ports, so that the bank mapping spreads it (R2), then traffic spread over ports, groups and queues. Both rates must be 1000.
+``classes``         One priority group over all 16 ports, so that the bank mapping spreads it (R2), then traffic spread over ports and queues with priority groups ``port + 1`` or ``port + 5``, whose ingress entries fall in two banks. Both rates must be 1000.
 ``contention``      A fixed permutation that keeps every egress view busy (R12), then three sources meeting one destination within admissible traffic (R5, X1, X2), once in every third cycle with the other destinations loaded full and once in bursts of one cycle in six within a rotating permutation. All three descriptor rates must be 1000.
 ``config``          Threshold and pool writes while every egress view is busy and while one destination is flooded, cells before and after each write checked against the old and new values (R3).
 ``saturation``      Every counter field filled to its largest value, then a credit below zero and the sticky error flag (R4). Shared cells of one pipeline in flight when its ingress pool is reached, which take the shared use past 1,048,575. Excess credits that wait in a credit queue while cells keep the bank busy, until a cell of their entry takes them up, on one entry 2051 credits of 1023, which stick the queue slot at all ones.
@@ -39,7 +40,7 @@ run                 what it checks
 ``random``          Random thresholds near the traffic, random link stalls and releases.
 ==================  ================================================================================
 
-In every run whose rate must be 1000, the pattern of reservations and releases is admissible for the crossbar (see *Creedite-ADM interface*, Throughput), so a rate below 1000 is a fault of the design. The releases of the ``workload`` and ``classes`` runs credit a permutation of source pipelines in every cycle, on a rotation shared by all eight pipelines.
+In every run whose rate must be 1000, the pattern of reservations and releases is admissible for the crossbar (see *Creedite-ADM interface*, Throughput), so a rate below 1000 is a fault of the design. The ``classes`` run's second phase puts its ingress entries in two banks, which the design carries below full rate at some seeds, the listed miss of that section. The releases of the ``workload`` and ``classes`` runs credit a permutation of source pipelines in every cycle, on a rotation shared by all eight pipelines.
 
 Head-of-line and unit benches
 -----------------------------
@@ -50,7 +51,8 @@ These benches are smaller than the top-level testbench and check one structure e
 bench                  make target          what it checks
 =====================  ===================  ===============================================================================================
 head-of-line           ``hol-bench``        The whole top. Pipeline 0 sends to destinations A, A, B, B and pipeline 1 to A, B, A, B, with no other traffic at A or B. Prints ``FIGURE hol_throughput_milli``, the lower descriptor rate of the two over 300 cycles, which must be 1000, and checks that every verdict comes in order and accepts its cell (S1).
-test clock controller  ``unit-tcc``         The controller alone. Every group at every edge in func and through reset, one group per shift edge with the scan enable high, the 8-cycle stop, a frame completed before capture, exactly two capture edges with the scan enable low, equal shift counts per group, a restarted stop window, and the return to func (S2).
+test clock controller  ``unit-tcc``         The controller alone, from five start states of its registers and latches (zeros, ones, three random). Every group at every edge in func from power-up on and through reset, one group per shift edge with the scan enable high, the 8-cycle stop, a frame completed before capture, exactly two capture edges with the scan enable low, equal shift counts per group, a restarted stop window, and every group from the edge that ends the cycle in which ``test_mode`` falls (S2). ``test_mode`` rising in cycle ``T`` after functional operation with ``scan_en`` at 1: every group at the edge that ends ``T`` and none at ``T + 1``, then with ``scan_en`` at 0 no edge, and with ``scan_en`` at 1 group ``k``'s first shift edge at the end of ``T + 10 + k``.
+bank rate              ``rate-bench``       The top-level testbench's ``banks`` run. Every pipeline offers a cell of size 1 in every cycle to a rotating destination and takes a release of a rotating source, with the ingress entries in two banks and in one bank, at seeds 1 to 4. Prints ``FIGURE bank_rate_milli``, the lowest descriptor or release rate over 3,000 cycles, which the design misses (*Creedite-ADM interface*, Throughput). With the entries in four banks it reads 1000.
 crossbar plane         ``unit-plane``       One plane with model partitions. Latency, the credit loops, hot-spot fairness, a permutation, stalls, random traffic with order per pair, and the head-of-line case with and without a permutation around it, which must run at 1000 for every source (S1). The three-to-one pattern of X1, uniform traffic and the rotating permutation print their rates without a pass mark.
 =====================  ===================  ===============================================================================================
 
@@ -256,7 +258,7 @@ figure                         run                        sign-off's bench job
 
 With one message a source a cycle the burst phase held 666 milli in the testbench runs (X2 in *Creedite-ADM design review*).
 The pool overrun stays well inside the bound of *Creedite-ADM interface*, section Pool totals.
-``uniform_milli`` falls to 990 or 995 at some other seeds of the bench (6 and 7), from one or two lost cycles in its window, with either crossbar.
+``uniform_milli`` falls to 995 at seeds 8, 9 and 18 of 1 to 20, from one lost cycle in its window, with its ingress entries in two banks (``runs/rate_banks_01.rst``).
 
 The own scripts, run by ``make signoff`` on the outputs of the sign-off runs of both levels, stand as follows:
 

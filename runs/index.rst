@@ -368,3 +368,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not read
      - 0 judged in every draw; 79 of the top's 80 memories inside a window, 64 at their pin edge; ingress bank 2 of ``u_pipe5`` never
      - not read
+   * - ``rate_banks_01``
+     - both
+     - fc1c49a
+     - testbench only: the ``banks`` run with the ingress entries in two banks and in one, seeds 1 to 4, and ``classes`` at seeds 1 to 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
