@@ -255,9 +255,10 @@ PIPE_VIEW_FILES = $(PIPE_VIEWS)/adm_pipe.lef $(PIPE_VIEWS)/adm_pipe_slow.lib $(P
 TOP_HOOKS = $(ADM_ROOT)/tools/global_place_top.tcl $(FLOW_SCRIPTS)/global_route_top.tcl \
   $(ADM_ROOT)/tools/route_repair_top.tcl $(FLOW_SCRIPTS)/vt_top.tcl
 
-# The routed top gets hold on its inputs against the flat reference ahead of the fillers. The hook is set
-# here and stamped with the final stage, so that a change to it reruns that stage alone.
-TOP_PORT_HOLD = $(ADM_ROOT)/tools/port_hold_top.tcl $(FLOW_SCRIPTS)/port_hold_reference.tcl
+# The routed top gets hold on its inputs against the flat reference ahead of the fillers, and every net with a
+# routing marker after that repair is routed again. The hook is set here and stamped with the final stage, so
+# that a change to it reruns that stage alone.
+TOP_PORT_HOLD = $(ADM_ROOT)/tools/port_hold_top.tcl $(FLOW_SCRIPTS)/port_hold_reference.tcl $(FLOW_SCRIPTS)/route_check_eco.tcl
 FINAL_ARGS_adm_top = PRE_FILLCELL_TCL=$(ADM_ROOT)/tools/port_hold_top.tcl
 
 # The top's GDS takes in the partition's.
