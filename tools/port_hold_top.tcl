@@ -18,3 +18,6 @@ report_checks -path_delay min -from $port_hold_inputs -group_path_count 10 -endp
   -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# ROUTING CHECK AND ECO
+source [file join [file dirname [info script]] .. flow scripts route_check_eco.tcl]
