@@ -378,3 +378,43 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not run
      - not run
      - not run
+   * - ``make_signoff_03`` (top layouts 1 and 2)
+     - adm_top
+     - fc1c49a
+     - the top laid out for the controller's mend, before ``test_mode``'s 250 ps: layout 1 as is, layout 2 with the gates' enable logic at their gates; flow's final reading
+     - -116.9 / -145.2
+     - -18,123 / -23,011
+     - not read
+     - not read
+     - not run
+     - not read
+   * - ``pipe_signoff_08``
+     - adm_pipe
+     - fc1c49a
+     - sign-off, whole (``make signoff`` on ``034f7ad``); the partition's layout unchanged since ``pipe_signoff_07``
+     - +1.5 (sign-off)
+     - 0
+     - +0.16 (shift, TT)
+     - 0
+     - 0 judged, 36 of 150 windows
+     - 6,589.7
+   * - ``top_signoff_05``
+     - adm_top
+     - fc1c49a
+     - sign-off, whole (``make signoff`` on ``034f7ad``), layout 3 (``2f6396e``): SIGNOFF FAIL on one routing cut spacing marker
+     - +17.2 (sign-off)
+     - 0
+     - +3.8 (shift, FF)
+     - 0
+     - 1 cut spacing marker (routing check); 0 judged, 284 of 1,419 windows
+     - 7,501.7
+   * - ``top_signoff_06``
+     - adm_top
+     - fc1c49a
+     - sign-off, whole, at ``1114bb1`` (layout 3 with the routing check and ECO): SIGNOFF PASS
+     - +16.1 (sign-off)
+     - 0
+     - +3.8 (shift, FF)
+     - 0
+     - 0 judged, 284 of 1,419 windows; 54 of 80 memories inside a window
+     - 7,501.7
