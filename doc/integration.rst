@@ -2,10 +2,10 @@ Creedite-ADM integration notes
 ==============================
 
 Creedite-ADM (``adm_top``) goes to chip integration as one hard block of 428.112 by 326.16 um, with eight copies of the hardened partition ``adm_pipe`` (92.448 by 149.04 um) inside it.
-These notes describe the layouts of main, which ``make signoff`` built on commit ``cfc21fc`` and took through sign-off in runs ``pipe_signoff_07`` and ``top_signoff_04`` (``runs/make_signoff_02.rst``).
+These notes describe the layouts of main, signed off in runs ``pipe_signoff_08`` (``make signoff`` on commit ``034f7ad``) and ``top_signoff_06`` (commit ``1114bb1``, ``runs/make_signoff_03.rst``).
 Release 1.0 (commit ``a7a66ad``, release runs ``pipe_release_02`` and ``top_release_01``) is the earlier layout, in which the partition carried no budget for the spread of its group clocks.
-The figures in these notes come from the runs named beside them (see ``runs/index.rst``), on the RTL of commit ``5962199``, which release 1.0 and main keep.
-The partition's layout is the routed layout of release 1.0 taken once more through the final stage, where a repair for the group clock spread budget adds 58 cells (see *Creedite-ADM plan*, Port budgets), and the top was placed and routed again on the partition's new views.
+The figures in these notes come from the runs named beside them (see ``runs/index.rst``), on the RTL of commit ``fc1c49a``, whose test clock controller differs from that of release 1.0 (RTL ``5962199``).
+The partition's layout is the routed layout of release 1.0 taken once more through the final stage, where a repair for the group clock spread budget adds 58 cells (see *Creedite-ADM plan*, Port budgets). The top was placed and routed again for the controller's mend.
 The block is not signed off, and what is still open is listed at the end.
 Formats and rules at the ports are in *Creedite-ADM interface*, and sizes and budgets are derived in *Creedite-ADM plan*.
 
@@ -19,7 +19,7 @@ Partitions ``p`` and ``p + 4`` (``p`` from 0 to 3) share column ``p``, whose wes
 The block uses M1 to M7 for signals and M8 and M9 for power. Nothing may be routed over it.
 The chip reaches the block's pins on M7 at the north and south edges and on M6 at the west and east edges.
 Each pipeline's links sit over the column of its partitions, both rows side by side.
-The spans below are pin centres along each edge, from the top's DEF of run ``top_signoff_04`` (``build/signoff/adm_top/layout/final.def``).
+The spans below are pin centres along each edge, from the top's DEF of run ``top_signoff_06`` (``build/signoff/adm_top/layout/final.def``).
 
 =====  =====  ===================  ==========================================================================================
 edge   layer  span (um)            ports, in order from the west or from the south
@@ -44,7 +44,7 @@ east   M6     171.3 to 323.9       ``thru_out[511:256]``
 Within a north column the descriptor link of a pipeline takes 66 pins and its verdict link 18, 0.448 um apart with an occasional step of 0.384 um.
 The block has 2,372 signal pins, and its LEF gives VDD and VSS as its M9 straps.
 
-The partition's 440 signal pins all lie on its spine edge (y = 0 in its own frame) on M5, 24 by 84 nm on the 48 nm track grid, from the partition's LEF that the top of ``top_signoff_04`` was routed with (``build/pnr/adm_pipe/views/adm_pipe.lef``).
+The partition's 440 signal pins all lie on its spine edge (y = 0 in its own frame) on M5, 24 by 84 nm on the 48 nm track grid, from the partition's LEF that the top of ``top_signoff_06`` was routed with (``build/pnr/adm_pipe/views/adm_pipe.lef``).
 Its VDD and VSS pins are its M5 straps, 0.216 um wide every 2.16 um over the full height, and the top joins them from its M8 straps.
 
 ===============  ===============================================================================================
@@ -112,8 +112,8 @@ shift        ``test_mode`` 1, ``scan_en`` 1    ``shift_ph0`` to ``shift_ph3``, 2
 capture      ``test_mode`` 1, ``scan_en`` 0    two pulses of ``clk`` on every register
 ===========  ================================  ==================================================
 
-The controller has 36 stagger gates, the kit's clock gate with its test pin tied low, each enabled by a register of its own.
-The 32 gates ahead of the partitions are SLVT cells (``ICGx4_ASAP7_75t_SL`` in the final netlist of ``top_signoff_04``), and the four of the top's own groups are RVT (``ICGx4_ASAP7_75t_R``).
+The controller has 36 stagger gates, the kit's clock gate with its test pin tied low, each enabled by a register of its own ORed with the inverse of ``test_mode``.
+The 32 gates ahead of the partitions are SLVT cells (``ICGx4_ASAP7_75t_SL`` in the final netlist of ``top_signoff_06``), and the four of the top's own groups are RVT (``ICGx4_ASAP7_75t_R``).
 A partition's four gates sit in the spine beside its clock pins and share a clock entry buffer of their own (``u_pipe<p>_clock_entry``).
 Gate ``u_tcc.u_gate_pipe<p>_g<k>`` drives ``clk_g<k>`` of ``u_pipe<p>``, and ``u_tcc.u_gate_top_g<k>`` drives group ``k`` of the top's own registers.
 In func and capture every gate passes ``clk``, and in shift the gates of group ``k`` pass one pulse in four, in phase ``k``.
@@ -149,11 +149,11 @@ The scan flops of the final netlists split over the groups as follows.
      - 1,829
      - 1,260
 
-The flop counts are those of the chain definitions traced from the final netlists of ``pipe_signoff_07`` and ``top_signoff_04`` (partition flops per partition).
+The flop counts are those of the chain definitions traced from the final netlists of ``pipe_signoff_08`` and ``top_signoff_06`` (partition flops per partition).
 The partition's pins are run by the groups given in *Creedite-ADM interface*, Partition ports.
 The controller's own 53 registers are not scanned.
 
-The partition's Liberty view gives each group clock pin its own insertion delay. In the func model at SS that the hand-off writes from ``pipe_signoff_07`` it is 273 to 278 ps early and 297 to 299 ps late for groups 0, 1 and 3 at the first table point, and 259 and 287 ps for group 2, which is thus about 17 ps (early) and 11 ps (late) below the mean of the others.
+The partition's Liberty view gives each group clock pin its own insertion delay. In the func model at SS that the hand-off writes from ``pipe_signoff_08`` it is 273 to 278 ps early and 297 to 299 ps late for groups 0, 1 and 3 at the first table point, and 259 and 287 ps for group 2, which is thus about 17 ps (early) and 11 ps (late) below the mean of the others.
 The top's clock tree balances every gate's branch against the latest one, counting the arrival at the partition pin plus that insertion, in steps of one buffer (about 20 ps).
 The partition is signed off with a budget of 8 ps for the spread between its four group clocks, as source latency of -4 ps early and +4 ps late on every clock in every mode (see *Creedite-ADM plan*, Port budgets).
 Its views leave the budget out, because the top times them against the real arrival at each group pin, so the top's layout must keep the spread at the partition's pins within 8 ps.
@@ -161,13 +161,13 @@ Each partition's four gates hang on its clock entry buffer, so the four group cl
 The gates ahead of the partitions are SLVT for that reason. With RVT gates the spread at the partition pins was 9.8 to 10.4 ps at SS in the flow's extraction, and with SLVT gates it fell to 5.6 to 6.2 ps at SS and 3.2 to 3.5 ps at FF on the top rebuilt with them (``runs/group_spread_01.rst``).
 
 The group spread check takes, for each partition, the latest late arrival of one group against the earliest early arrival of another at the registers, less the pessimism of their shared path, and holds it to 8 ps.
-On the outputs of ``top_signoff_04`` it read these figures over the eight partitions:
+On the outputs of ``top_signoff_06`` it read these figures over the eight partitions:
 
 ======  ========================  ==============  ======
 corner  mean arrivals apart       worst spread    budget
 ======  ========================  ==============  ======
-SS      2.3 to 2.8 ps             5.9 to 6.3 ps   8 ps
-FF      1.1 to 1.8 ps             3.3 to 3.8 ps   8 ps
+SS      2.2 to 2.8 ps             5.7 to 6.3 ps   8 ps
+FF      1.2 to 1.5 ps             3.2 to 3.6 ps   8 ps
 ======  ========================  ==============  ======
 
 Reset
@@ -191,7 +191,7 @@ Each pad sits over a pair of 1.5 um M9 straps of its rail, and the pairs repeat 
 The grid is derived in *Creedite-ADM plan*, Top power grid.
 The block has no core ring and no pads of its own, and the chip supplies 0.63 V at the bumps.
 
-The currents below are those of the own IR checks on the outputs of ``pipe_signoff_07`` and ``top_signoff_04``.
+The currents below are those of the own IR checks on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``.
 Peak functional power is that of the ``workload`` run, with each memory at 2.0 mW (1R1W) or 1.2 mW (single port).
 Peak shift power has every scan flop and scan input at half a toggle per shift edge and the memories at 0.1 mW.
 The memories' figures are the specification's, so every power, current and drop in this section is an estimate.
@@ -199,8 +199,8 @@ The memories' figures are the specification's, so every power, current and drop 
 =====================  ==========  ==========  =============  ==========================
 level and mode         power       current     1.25 x peak    1.25 x peak per bump
 =====================  ==========  ==========  =============  ==========================
-whole block, func      220.0 mW    349 mA      437 mA         6.9 mA VDD, 9.1 mA VSS
-whole block, shift     86.5 mW     137 mA      172 mA         2.7 mA VDD, 3.6 mA VSS
+whole block, func      219.0 mW    348 mA      435 mA         6.9 mA VDD, 9.1 mA VSS
+whole block, shift     85.7 mW     136 mA      170 mA         2.7 mA VDD, 3.5 mA VSS
 one partition, func    25.6 mW     40.7 mA     50.8 mA
 one partition, shift   8.6 mW      13.6 mA     17.0 mA
 =====================  ==========  ==========  =============  ==========================
@@ -213,12 +213,12 @@ The top's checks count each partition's power at the partition's supply pins, so
 ==========  ========================  ================================  ========================================================
 level       own check, func           own check, shift                  sign-off
 ==========  ========================  ================================  ========================================================
-partition   0.270% (VSS)              0.068% (VSS)                      0.176% (VDD), 0.254% (VSS) of 0.4% (``pipe_signoff_07``)
-top         0.762% (VSS)              0.456% (VSS)                      1.88% (VDD), 1.74% (VSS) of 2.0% (``top_signoff_04``)
-sum         1.03% of 3%               0.52% of 3%                       2.06% (VDD), 1.99% (VSS) of 2.4%
+partition   0.270% (VSS)              0.068% (VSS)                      0.176% (VDD), 0.254% (VSS) of 0.4% (``pipe_signoff_08``)
+top         0.752% (VSS)              0.478% (VSS)                      1.88% (VDD), 1.74% (VSS) of 2.0% (``top_signoff_06``)
+sum         1.02% of 3%               0.55% of 3%                       2.05% (VDD), 2.00% (VSS) of 2.4%
 ==========  ========================  ================================  ========================================================
 
-The own check's figures come from its runs in ``make signoff`` on ``cfc21fc``, on the outputs of ``pipe_signoff_07`` and ``top_signoff_04``, with each bump pad feeding only the M9 straps it covers (``runs/ir_compare_01.rst``). The top's VDD figures are 0.448% in func and 0.323% in shift.
+The own check's figures come from ``checks/run_signoff`` on ``1114bb1``, on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``, with each bump pad feeding only the M9 straps it covers (``runs/ir_compare_01.rst``). The top's VDD figures are 0.474% in func and 0.387% in shift.
 On the release layouts the same check read 0.794% (VSS) and 0.585% (VDD) in func and 0.468% and 0.361% in shift at the top, with 219.0 and 84.5 mW for the whole block, and the same partition figures.
 The maps ``runs/ir_LEVEL_MODE.png`` (``make ir-maps``) were made from the same outputs.
 The top's sign-off figure counts each partition at 47.2 mW, the power of the partition's own sign-off run with the memories at their Liberty power, fed at one line across the partition's centre. Its basis is given in *Creedite-ADM plan*, Power and IR drop.
@@ -276,7 +276,7 @@ They leave out the following.
 * The on-chip variation derates on the clock-to-output arcs. These arcs are cell delays at the integrating level, whose own cell derate is meant to cover them. That the top's timer applies its 0.95 and 1.05 to the partition's model was not checked. The setup and hold checks include the derates.
 * The relation between the partition's four group clock pins, which the model treats as independent, and the stagger phases of shift. The integrating level applies its own shift clocks.
 
-In the models that the hand-off writes from ``pipe_signoff_07`` and ``top_signoff_04``, clock to a rising ``desc_ready`` at the first table point is 393/419 ps (SS, early/late) and 214/226 ps (FF) in the partition's model, and 879/921 ps (SS) and 503/524 ps (FF) for ``desc_ready[0]`` in the top's.
+In the models that the hand-off writes from ``pipe_signoff_08`` and ``top_signoff_06``, clock to a rising ``desc_ready`` at the first table point is 393/419 ps (SS, early/late) and 214/226 ps (FF) in the partition's model, and 924/967 ps (SS) and 527/549 ps (FF) for ``desc_ready[0]`` in the top's.
 
 Netlists, parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +336,7 @@ A test session runs as follows.
 #. After the last unload set ``test_mode`` to 0. With ``T`` the first cycle of ``test_mode`` at 0, every group takes ``clk`` from the edge that ends cycle ``T``, and ``thru_out`` follows ``thru_in`` again from cycle ``T + 2``. Then apply a reset of at least 8 cycles before any functional traffic, because every register, the credit counters among them, holds scan data, and the RTL's checks are armed again only by that reset.
 
 A pattern thus takes ``4 L + 18`` core cycles.
-With the longest chain of 727 flops (a top chain in the final netlist of ``top_signoff_04``) that is 2,926 cycles, 3.66 us.
+With the longest chain of 727 flops (a top chain in the final netlist of ``top_signoff_06``) that is 2,926 cycles, 3.66 us.
 
 Chain definitions
 -----------------
@@ -360,7 +360,7 @@ A pattern shifted in over ``LENGTH`` edges leaves at ``SCAN_OUT`` in the order i
 The bit shifted in at edge ``n`` is at ``SCAN_OUT`` from edge ``n + LENGTH - 1`` to edge ``n + LENGTH``.
 After a load, the QN of the cell at position ``p`` holds the bit shifted in ``p - 1`` edges before the last, inverted ``INVERSIONS`` times, and the bit the cell holds is the complement of its QN.
 
-In the final netlists of ``pipe_signoff_07`` and ``top_signoff_04`` the partition's chains hold 457 to 528 cells, 7,860 in all, and four of them (4, 12, 13 and 14) unload inverted.
+In the final netlists of ``pipe_signoff_08`` and ``top_signoff_06`` the partition's chains hold 457 to 528 cells, 7,860 in all, and four of them (4, 12, 13 and 14) unload inverted.
 At the top the eight own chains hold 5,366 cells, the longest 727, and 38 of the 136 chains unload inverted.
 
 Full rate and known limitations
@@ -375,8 +375,9 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle und
 Known limitations:
 
 * A credit can wait behind a bank's lookups for as long as every lookup hits one entry of that bank, and the shared totals stay high meanwhile (V3 in *Creedite-ADM design review*). It drains in the first cycle without a lookup to that bank. A drain forced by age would remove the wait, and it is not built.
-* Main's layouts pass sign-off's whole runs at both levels in ``make signoff`` on ``cfc21fc`` (``pipe_signoff_07``, ``top_signoff_04``), as release 1.0 (``a7a66ad``) passed its release runs. In ``top_signoff_04`` the closest timing items are +71.6 ps of setup in func and capture at SS and +7.2 ps of hold at FF in every mode, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 28 of 30 and 20 of 20 times. The block is still not signed off in full, because one row of ``signoff/pending`` stays open. The top's DRC windows have not yet covered every memory of the block (79 of its 80 lay inside a window in the draws of seeds 10, 8, 12, 11, 31, 14, 33 and 71 on main's GDS, ``runs/drc_seeds_03.rst``; ingress bank 2 of ``u_pipe5`` never did), while the partition's own draws on main's GDS have covered all 10 of its memories (``runs/drc_seeds_02.rst``).
-* The partition's budget of 8 ps for the spread of its group clocks is taken whole from every one of its port paths (*Creedite-ADM plan*, Port budgets), so its port timing is thin. In ``pipe_signoff_07`` the closest items are +1.5 ps of setup at SS from ``ans_in_data[49]`` and +0.16 ps of hold at TT in shift from ``verdict_ready``, which sets the worst hold in every mode and corner. The top holds the spread within the same 8 ps (see `Clocks`_).
-* Flat timing of the whole block, on the outputs of ``pipe_signoff_07`` and ``top_signoff_04``, passes in every mode at SS and FF, setup by 21.2 ps in func and capture and by 30.4 ps in shift at SS, and hold by 7.2 ps in every mode at FF. Flat timing counts the port budgets from a partition's register, and the top's inputs are padded for hold against that reference in the final stage (``runs/flat_hold_01.rst``). An integrator that times the block flat sees these figures, and one that times it by its Liberty model sees sign-off's.
-* The block is larger than planned: 42,494 logic cells per partition and 69,948 at the top in the final netlists of ``pipe_signoff_07`` and ``top_signoff_04``, against estimates of 25,000 and 15,000 (*Creedite-ADM plan*, Instances and macros).
+* Main's layouts pass sign-off's whole runs at both levels (``pipe_signoff_08``, ``top_signoff_06``), as release 1.0 (``a7a66ad``) passed its release runs. In ``top_signoff_06`` the closest timing items are +16.1 ps of setup in func and capture at SS and +3.8 ps of hold at FF in shift, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 29 of 30 and 20 of 20 times. The block is still not signed off in full, because two rows of ``signoff/pending`` stay open: the sustained rate above, and the top's DRC windows, which on the new top have covered 54 of the block's 80 memories in one draw, while the partition's own draws have covered all 10 of its memories (``runs/drc_seeds_02.rst``).
+* The partition's budget of 8 ps for the spread of its group clocks is taken whole from every one of its port paths (*Creedite-ADM plan*, Port budgets), so its port timing is thin. In ``pipe_signoff_08`` the closest items are +1.5 ps of setup at SS from ``ans_in_data[49]`` and +0.16 ps of hold at TT in shift from ``verdict_ready``, which sets the worst hold in every mode and corner. The top holds the spread within the same 8 ps (see `Clocks`_).
+* Flat timing of the whole block, on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``, passes in every mode at SS and FF, setup by 16.1 ps in func and capture and by 30.1 ps in shift at SS, and hold by 7.5 ps in func and capture and by 3.8 ps in shift at FF. Flat timing counts the port budgets from a partition's register, and the top's inputs are padded for hold against that reference in the final stage (``runs/flat_hold_01.rst``). An integrator that times the block flat sees these figures, and one that times it by its Liberty model sees sign-off's.
+* ``test_mode`` is held by case analysis in every sign-off mode and in the models. Its paths, which must carry a fall within its cycle to every stagger gate and every partition's scan enable, are timed only by the flow's constraints and by the own mode change timing check (flat, setup +34.4 ps at SS and hold +65.7 ps at FF on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``), so ``test_mode`` must meet its 250 ps at the pin.
+* The block is larger than planned: 42,494 logic cells per partition and 62,918 at the top in the final netlists of ``pipe_signoff_08`` and ``top_signoff_06``, against estimates of 25,000 and 15,000 (*Creedite-ADM plan*, Instances and macros).
 * The memories have typical timing views only, so every figure through them is an estimate and carries a 10% derate.

@@ -75,14 +75,14 @@ Instances and macros
 ~~~~~~~~~~~~~~~~~~~~
 
 Logic cells are counted without macros, partitions, taps, fillers and decaps.
-The final figures are those of the final netlists of main's layouts, runs ``pipe_signoff_07`` and ``top_signoff_04`` of ``make signoff`` on ``cfc21fc``.
+The final figures are those of the final netlists of main's layouts, runs ``pipe_signoff_08`` and ``top_signoff_06``.
 
 ==========  =========  =========  =======  ======  ==================================================
 level       estimate   synthesis  final    macros  contents
 ==========  =========  =========  =======  ======  ==================================================
 partition   25,000     35,886     42,494   10      views, credit queues, tracker, crossbar ports
-top         15,000     41,896     69,948   0       crossbar planes, pool sum, through bus, controller
-all         215,000    328,984    409,900  80      eight partitions and the top
+top         15,000     41,672     62,918   0       crossbar planes, pool sum, through bus, controller
+all         215,000    328,760    402,870  80      eight partitions and the top
 ==========  =========  =========  =======  ======  ==================================================
 
 Synthesis is already 44% above the estimate in the partition and 2.8 times it at the top.
@@ -92,7 +92,7 @@ At these depths and ``TRACKER_DEPTH`` = 21 the partition has 7,860 flops.
 It was 30,249 cells with 8 ingress slots, and each tracker entry costs about 100 cells, so no depth in range brings the partition near 25,000.
 The top has 5,419 flops, and most of its excess is the crossbar's age-ordered source buffers, its second matching round, the second message a cycle on both planes and its registered match (see `Crossbar queues`_).
 
-The layout adds the rest, which the estimates left out:
+The layout adds the rest, which the estimates left out. The top's column is that of ``top_signoff_04``, the top before the controller's mend, whose 69,948 final cells the repair's additions below were counted on. The top of ``top_signoff_06`` ends at 62,918 cells with 3,832 hold buffers, and its other additions were not counted.
 
 ====================================================  =========  =========
 cells                                                 partition  top
@@ -558,8 +558,8 @@ The views leave the budget out, because the top times them against the real arri
 
 The budget has to cover the spread that the top's tree leaves at the partition pins at SS, the worse corner, and every picosecond of it is taken from each port path of the partition, which closes last.
 The group spread check holds the top to 8 ps, and the partition takes the same figure, so both levels time one window.
-With SLVT stagger gates on a clock entry buffer of their own, the top's tree leaves 5.9 to 6.3 ps at SS and 3.3 to 3.8 ps at FF over the eight partitions (group spread check on ``top_signoff_04``).
-That leaves the top about 1.7 ps of the 8 ps, and the partition's closest port path still keeps +1.5 ps of setup at SS (``ans_in_data[49]`` in ``pipe_signoff_07``).
+With SLVT stagger gates on a clock entry buffer of their own, the top's tree leaves 5.7 to 6.3 ps at SS and 3.2 to 3.6 ps at FF over the eight partitions (group spread check on ``top_signoff_06``).
+That leaves the top about 1.7 ps of the 8 ps, and the partition's closest port path still keeps +1.5 ps of setup at SS (``ans_in_data[49]`` in ``pipe_signoff_08``).
 
 The budget is closed on the routed partition by a repair of its own ahead of the fillers, which reads the same file.
 An input path that misses setup behind a net of 8 loads or more gets a copy of that net's driver, and one that still misses hold gets a buffer in front of its register.
@@ -590,13 +590,13 @@ The shift figure takes the 80 macros at 0.1 mW and the logic at the functional f
 Both figures are estimates, replaced by the power of the workload's and of the shift simulation's activity once a layout exists.
 Over the partition area the peak functional density is about 2.5 W/mm2.
 
-The own IR checks on the outputs of ``pipe_signoff_07`` and ``top_signoff_04`` measured these, with each cell's power at the ``workload`` run's activity at SS on extracted parasitics and the memories at the figures above, so they remain estimates:
+The own IR checks on the outputs of ``pipe_signoff_08`` and ``top_signoff_06`` measured these, with each cell's power at the ``workload`` run's activity at SS on extracted parasitics and the memories at the figures above, so they remain estimates:
 
 =========================  ====================================  ================  =============
 case                       each partition                        top's own cells   total
 =========================  ====================================  ================  =============
-peak functional            25.6 mW, of which 7.2 mW logic        15.2 mW           220.0 mW
-peak shift                 8.6 mW                                17.8 mW           86.5 mW
+peak functional            25.6 mW, of which 7.2 mW logic        14.2 mW           219.0 mW
+peak shift                 8.6 mW                                17.0 mW           85.7 mW
 =========================  ====================================  ================  =============
 
 A partition is one load to the top's grid, and both IR checks of the top take its power from the partition's own result.
@@ -650,7 +650,7 @@ The top's own M5 straps in the spine and channels keep stacks of 2 rows, since t
 sign-off ``ir``, partitions at 47.2 mW                  VDD               VSS
 ======================================================  ================  ================
 2.0 um straps, 2-row stacks, bumps from 25 um, trial    3.75% (23.6 mV)   4.15% (26.1 mV)
-this grid, run ``top_signoff_04``                       1.88% (11.8 mV)   1.74% (11.0 mV)
+this grid, run ``top_signoff_06``                       1.88% (11.8 mV)   1.74% (11.0 mV)
 ======================================================  ================  ================
 
 Both rows are estimates, because the partitions' 47.2 mW rests on the memories' Liberty power.
@@ -702,23 +702,23 @@ overflow, DRC, antennas                                          0              
 With the views of this partition the top was placed again, and its worst setup slack fell to -22.5 ps.
 Every failing path starts at the ``test_mode`` port and runs through the controller's AND into the scan enable tree.
 ``test_mode`` is held by case analysis in every sign-off mode, so these paths exist only in the flow's constraints, which leave it free.
-Both levels were then taken through clock tree synthesis and routing to a filled GDS and signed off as a whole, the partition in run ``pipe_signoff_05`` (the routed database of ``pipe_signoff_04``) and the top in run ``top_signoff_02``. Release 1.0 (``a7a66ad``) added the top's input hold against the flat reference. Main adds the partition's group clock spread budget with its repair after routing and the top's route repair for any gain, and its runs ``pipe_signoff_07`` and ``top_signoff_04`` of ``make signoff`` on ``cfc21fc`` give the figures below.
+Both levels were then taken through clock tree synthesis and routing to a filled GDS and signed off as a whole, the partition in run ``pipe_signoff_05`` (the routed database of ``pipe_signoff_04``) and the top in run ``top_signoff_02``. Release 1.0 (``a7a66ad``) added the top's input hold against the flat reference. Main adds the partition's group clock spread budget with its repair after routing, the top's route repair for any gain, and the test clock controller's mend with the top laid out again for it, and its runs ``pipe_signoff_08`` and ``top_signoff_06`` give the figures below.
 Slack is sign-off's, the worst of the three modes, and every path through a memory is an estimate, because the memories have typical timing views only.
 
 ===========================================  ==================================  ==================================
 figure                                       partition                           top
 ===========================================  ==================================  ==================================
 outline                                      92.448 by 149.04 um                 428.112 by 326.16 um
-logic cells                                  42,494                              69,948
-cell area of the logic cells                 6,590 um2                           8,226 um2
-utilization, taps and macros included        63.2%                               85.1%, partitions as macros
-worst setup slack, sign-off                  +1.5 ps (func and capture, SS)      +71.6 ps (func and capture, SS)
-worst hold slack, sign-off                   +0.16 ps (shift, TT)                +7.2 ps (every mode, FF)
-hold buffers, share of cell area             2,769, 3.3%                         4,854, 4.8%
-SLVT share of logic cells                    13.4%                               25.0%
+logic cells                                  42,494                              62,918
+cell area of the logic cells                 6,590 um2                           7,502 um2
+utilization, taps and macros included        63.2%                               84.6%, partitions as macros
+worst setup slack, sign-off                  +1.5 ps (func and capture, SS)      +16.1 ps (func and capture, SS)
+worst hold slack, sign-off                   +0.16 ps (shift, TT)                +3.8 ps (shift, FF)
+hold buffers, share of cell area             2,769, 3.3%                         3,832, 4.1%
+SLVT share of logic cells                    13.4%                               11.0%
 ===========================================  ==================================  ==================================
 
-In the flow's own extraction the top's worst setup slack is -46.6 ps, again only on paths from the ``test_mode`` port that the flow's constraints leave free, and its worst hold slack is +7.3 ps.
+In the flow's own extraction the top's worst setup slack is +3.8 ps, on a path from the ``test_mode`` port to a stagger gate, and the final stage's repair leaves hold at +7.5 ps.
 The cell counts, areas and shares are those of the own layout targets check on the same databases.
 
 The final picture of the top in the README shows the partitions, the crossbar (green), the through bus (yellow), the test clock controller (cyan) and the pool sum (magenta), with wires and straps hidden.

@@ -166,6 +166,7 @@ With the bench as it was before these cases, the second fault passed all twelve 
 The new cases ran on the RTL only, in sign-off's bench and coverage jobs, and not yet on a netlist.
 No code is excluded from coverage.
 CI runs the coverage check together with the bench of both levels.
+On the RTL of ``fc1c49a`` (runs ``pipe_signoff_08`` and ``top_signoff_06``) every line is covered, and 360 of 369 branches at the top and 265 of 272 in the partition. The arms not reached are one in nine modules, the one that holds the checks' reset counter at 8 (``rtl/adm_config.sv:65`` and the like), because no run keeps a level's reset low for more than eight of its clock edges.
 The twelve runs took 9.6 s together in sign-off's bench job, against 8.9 s before the cases, and most of the difference is in ``saturation``. The job itself (96 s before, 107 s after, on a loaded machine) is mostly the build.
 
 Mutants
@@ -240,9 +241,9 @@ Status
 
 ``make model`` ran both models to the end at the sizes above with no error (445,192 and 452,854 states, 23 and 38 s on two threads), and each fault put into a copy of a model gave a counterexample.
 
-The twelve bench runs were run on the RTL of commit ``c746436`` (two messages a source a cycle on both crossbar planes) in sign-off's bench job at both levels and in its gate-level job on the partition's synthesized and final netlists (run ``pipe_signoff_03``).
+The twelve bench runs were run on the RTL of commit ``fc1c49a`` in sign-off's bench job at both levels and in its gate-level jobs on both levels' synthesized and final netlists (runs ``pipe_signoff_08`` and ``top_signoff_06``).
 Every run passes, and no verdict or counter differed from the model.
-The head-of-line bench, both unit benches and the four-state simulation (seeds 1 to 3) pass on the same RTL.
+The head-of-line bench, both unit benches and the four-state simulation pass on the same RTL, and the ``banks`` run misses as stated in `Head-of-line and unit benches`_.
 
 =============================  =========================  =====================
 figure                         run                        sign-off's bench job
@@ -260,13 +261,13 @@ With one message a source a cycle the burst phase held 666 milli in the testbenc
 The pool overrun stays well inside the bound of *Creedite-ADM interface*, section Pool totals.
 ``uniform_milli`` falls to 995 at seeds 8, 9 and 18 of 1 to 20, from one lost cycle in its window, with its ingress entries in two banks (``runs/rate_banks_01.rst``).
 
-The own scripts, run by ``make signoff`` on the outputs of the sign-off runs of both levels, stand as follows:
+The own scripts, run by ``checks/run_signoff`` on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``, stand as follows (``runs/make_signoff_03.rst``):
 
-* Scan targets and the scan shift simulation pass on the final netlists of the partition (16 chains) and of the whole top with the partition's netlist in all eight instances (136 chains, largest shift edge 26.7 %). The four-state simulation passes.
-* IR drop at 1.25 times peak power passes at both levels: 0.171 % (func) and 0.051 % (shift) in the partition, 1.698 % and 1.573 % at the top, with the memories at the specification's figures.
-* The partition meets its hold buffer, SLVT and utilization targets. The top's SLVT share is 36.5 %, above 28 %.
-* Flat timing across the hierarchy fails with the top's setup miss on the crossbar (-210.2 ps in ``func`` at SS), as sign-off does on the top alone.
-* Equivalence with the RTL was proved for the placed and the routed partition and for the placed top, with the partitions compared at their pins.
+* Scan targets and the scan shift simulation pass on the final netlists of the partition (16 chains) and of the whole top with the partition's netlist in all eight instances (136 chains, largest shift edge 26.6 %), and each planted fault is caught. The four-state simulation passes.
+* IR drop at 1.25 times peak power passes at both levels: 0.270 % (func) and 0.068 % (shift) in the partition, 0.752 % and 0.478 % at the top, with the memories at the specification's figures.
+* Both levels meet their hold buffer, SLVT and utilization targets (SLVT 13.4 % and 11.0 %).
+* Flat timing across the hierarchy passes in every mode at SS and FF, and so do the paths from ``test_mode`` in the mode change timing check and the group clock spread against 8 ps.
+* Equivalence with the RTL is proved by sign-off's own check at both levels, with the partitions compared at their pins.
 
 Sign-off's mutant check stands in `Mutants`_ and coverage in `Coverage`_.
 That the scan enable is 0 in functional operation before the first reset follows from the AND with ``test_mode`` in the controller, and no bench checks it.

@@ -15,112 +15,125 @@ The specification is in `doc/` (`plan.rst`, `interface.rst`, `integration.rst`, 
 
 ## Status
 
-Main carries the partition's budget for the spread of its four group clocks (8 ps) and a route repair of the top
-that routes a round for any gain. `make signoff` ran as one command from a clean checkout of `cfc21fc` with an
-empty build folder (`pipe_signoff_07`, `top_signoff_04`, `runs/make_signoff_02.rst`). It gave SIGNOFF PASS at both
-levels, and every own check passed, flat timing in all three modes at SS and FF and the group clock spread
-included. From `b86b493` on, the flow clears the record dates of the final GDS files, so that a layout built again
-gives the same file; the layouts are unchanged. The figures below come from that run, on RTL `5962199`, unless the
-last column names another. The picture above is of that top, made by `make top-final-picture` in that checkout.
+Main carries the test clock controller's mend (`fc1c49a`): every stagger gate passes `clk` while `test_mode` is 0,
+from the first edge after power-up, and `scan_en` is sampled only in test mode. The top was laid out again for it,
+with 250 ps for `test_mode` at the pin and each gate's enable logic placed at its gate (`2f6396e`), and with a
+routing check and ECO after the final stage's routed repair (`2931b89`). The partition's layout is unchanged:
+built again on this machine it gave the same final DEF, byte for byte. `make signoff SIGNOFF_CORES=12` ran in a
+checkout of `034f7ad` with both levels built from an empty build folder (`pipe_signoff_08`). Its top run
+(`top_signoff_05`) failed one routing item, which the ECO mends, and the top was then signed off again in the same
+checkout at `1114bb1` (`top_signoff_06`), followed by the project's own checks on both outputs
+(`runs/make_signoff_03.rst`). Both levels gave SIGNOFF PASS, and every own check passed, the group clock spread
+once its check read the same library copies as flat timing (`498d589`). The figures below come
+from those runs, on RTL `fc1c49a`, unless the last column names another. The picture above is of that top, made by
+`make top-final-picture`.
 
-Release 1.0 is declared at commit `a7a66ad`, on the earlier layouts without the budget, whose release runs are
-`pipe_release_02` and `top_release_01` (SIGNOFF PASS, `runs/release_1_0.rst`). No release is declared on main's
-layouts, since `make signoff` does not run the release bars. The design is still not signed off in full, since the
-row of `signoff/pending` listed under Open below stays open.
+Release 1.0 is declared at commit `a7a66ad`, on earlier layouts and the controller before its mend, whose release
+runs are `pipe_release_02` and `top_release_01` (SIGNOFF PASS, `runs/release_1_0.rst`). No release is declared on
+main's layouts, since `make signoff` does not run the release bars. The design is not signed off in full, since the
+rows of `signoff/pending` listed under Open below stay open.
 
 RTL freeze is declared at commit `c746436`. Later RTL changes need a reason from a report, a review or a failing
-test, and the commit that makes one names it (`a7a6ab1`, `5962199`).
+test, and the commit that makes one names it (`a7a6ab1`, `5962199`, `fc1c49a`).
 
 | run | command | commit | verdict |
 |---|---|---|---|
 | `pipe_release_02` | `signoff run signoff/adm_pipe.toml --release -j 3 --out build/signoff/adm_pipe_rel` | `a7a66ad` | SIGNOFF PASS, 29 passed (release 1.0) |
 | `top_release_01` | `signoff run signoff/adm_top.toml --release -j 10` | `a7a66ad` | SIGNOFF PASS, 30 passed (release 1.0) |
-| `pipe_signoff_06`, `top_signoff_03` | `make signoff SIGNOFF_CORES=10` from a clean checkout | `553d415` | SIGNOFF PASS at both levels, layouts of release 1.0 (`runs/make_signoff_01.rst`) |
-| `pipe_signoff_07` | `make signoff SIGNOFF_CORES=10` from a clean checkout, first level | `cfc21fc` | SIGNOFF PASS, 28 passed |
-| `top_signoff_04` | the same, second level | `cfc21fc` | SIGNOFF PASS, 29 passed |
-| own checks | the same, the project's checks on both runs' outputs | `cfc21fc` | all pass, flat timing and group spread included |
+| `pipe_signoff_07`, `top_signoff_04` | `make signoff SIGNOFF_CORES=10` from a clean checkout | `cfc21fc` | SIGNOFF PASS at both levels, the controller before its mend (`runs/make_signoff_02.rst`) |
+| `pipe_signoff_08` | `make signoff SIGNOFF_CORES=12`, first level | `034f7ad` | SIGNOFF PASS, 28 passed |
+| `top_signoff_05` | the same, second level | `034f7ad` | SIGNOFF FAIL, routing: one cut spacing marker |
+| `top_signoff_06` | `signoff run signoff/adm_top.toml -j 12 --record` in the same checkout | `1114bb1` | SIGNOFF PASS, 29 passed |
+| own checks | `RUN_SIGNOFF=0 checks/run_signoff` on `pipe_signoff_08` and `top_signoff_06` | `1114bb1` | all pass but the group clock spread, which could not time the gated clocks |
+| group clock spread | `make check-group-spread` on the same outputs | `498d589` | pass |
 
-Commits after `cfc21fc` clear the GDS record dates (`b86b493`, the same layouts), mend the clock tree script's arrival
-reading (`5dfe474`; both levels rebuilt with it give the same files, `runs/clock_trees_01.rst`), report the
-threshold mix by stage (`runs/vt_stages_01.rst`) and add records and documents.
-CI (`.ci/run` with an empty HOME) passed on a fresh clone of `85dda92`, 18 of 18 steps; the later commits change the
-DRC window listing, which the suite does not run, and records.
+Commits after `1114bb1` mend the group clock spread check (`498d589`), which the CI suite does not run, and add
+records and documents. CI (`.ci/run` with an empty HOME) passed on a fresh clone of `1114bb1`, 18 of 18 steps
+(39 minutes with `SIGNOFF_CORES=6`).
 
 Closed:
 
 - specification, design review of the plan and of the later crossbar changes, Murphi models of the reservation
   protocol and the counter engine (`make model`);
 - RTL of both levels; all twelve testbench runs pass at both levels on RTL and both netlists, with 100 % of lines
-  and branches covered; mutants are caught at both levels (partition 29 of 30 and 19 of 20, top 28 of 30 and 20
-  of 20), the top's with a check that no memory is enabled at a scan shift edge;
+  and 97.4 % (partition) and 97.6 % (top) of branches covered; mutants are caught at both levels (partition 29 of
+  30 and 19 of 20, top 29 of 30 and 20 of 20), the top's with a check that no memory is enabled at a scan shift
+  edge;
+- the test clock controller: every stagger gate passes `clk` while `test_mode` is 0 from the first edge after
+  power-up, whatever its registers hold, and `scan_en` from functional operation is not acted on when `test_mode`
+  rises (`fc1c49a`). The testbench judges the through bus in every cycle with `test_mode` at 0 from power-up on,
+  and the controller's unit bench runs from five start states with both cases of `test_mode` rising; both failed
+  on the controller before the mend;
+- the paths from `test_mode`, which every sign-off mode holds by case analysis: `test_mode` gets 250 ps at the pin,
+  and the own mode change timing check passes on them at SS and FF, with a fault session that must miss;
 - both levels: every check of the sign-off command in all three modes at SS and FF, IR drop, LVS and DRC on the
-  windows drawn (`pipe_signoff_07`, `top_signoff_04`), and the release bars on the layouts of release 1.0;
+  windows drawn (`pipe_signoff_08`, `top_signoff_06`), and the release bars on the layouts of release 1.0;
 - the group clock spread: the partition is signed off with 8 ps of spread between its group clocks in every mode
-  (`runs/group_spread_02.rst`), the top's tree holds each partition's four group clocks within 6.3 ps at SS and
-  3.8 ps at FF, and flat timing passes in every mode at SS and FF;
-- DRC over the partition's memories on main's GDS: every one of its ten memories has lain inside a drawn window
-  in the draws of seeds 17, 20, 21, 29, 36 and 52, with no judged marker (`runs/drc_seeds_02.rst`);
+  (`runs/group_spread_02.rst`), the top's tree holds each partition's four group clocks within the budget
+  (5.7 to 6.3 ps at SS and 3.2 to 3.6 ps at FF), and flat timing passes in every mode at SS and FF;
+- DRC over the partition's memories on its GDS, which is unchanged: every one of its ten memories has lain inside
+  a drawn window in the draws of seeds 17, 20, 21, 29, 36 and 52, with no judged marker (`runs/drc_seeds_02.rst`);
 - the own IR check against sign-off's: all but 3 % (VDD) and 10 % (VSS) of the gap between the top's figures is
-  explained (`runs/ir_compare_01.rst`);
+  explained on the earlier top (`runs/ir_compare_01.rst`);
 - flat timing across the hierarchy: the top's inputs get hold against the flat reference in the final stage
   (`runs/flat_hold_01.rst`);
+- the top's final stage routes again every net that has a marker of the router's check after its routed repair
+  (`2931b89`);
 - the shift-mode port paths (a setup false path from the functional inputs in shift, backed by the scan shift
-  simulation with random functional inputs), the partition's checks disarmed in test mode, the bench's bank spread
-  in `classes` (1000 milli at seeds 1 to 20), the top's grid and the memories' supply pins in the GDS;
+  simulation with random functional inputs), the partition's checks disarmed in test mode, the top's grid and the
+  memories' supply pins in the GDS;
 - hand-off: `make handoff` builds GDS, LEF, Liberty (func at SS, TT and FF, shift at SS and FF), netlists, SPEF,
-  SDC, chain definitions and IR reports of both levels, and `make handoff-check` passes on them (run after
-  `make signoff` in the same checkout of `cfc21fc`, `runs/make_signoff_02.rst`);
-- the final GDS files no longer change with the date of writing, so a partition written again with the same
-  layout does not rerun the top's final stage, and DRC draws stay tied to the layout they read.
-- the clock tree script's arrival reading (`flow/scripts/clock_trees.tcl`) no longer takes `---`, which the timer
-  prints for an edge that does not reach a pin, as a number (`5dfe474`, with a suite case that fails on the old
-  script). Both levels rebuilt with it give the same final DEF, GDS and views, byte for byte, so the runs above
-  stand for it (`runs/clock_trees_01.rst`).
+  SDC, chain definitions and IR reports of both levels, and `make handoff-check` passes on them (run on the
+  outputs of `pipe_signoff_08` and `top_signoff_06` in the same checkout, `runs/make_signoff_03.rst`);
+- the final GDS files no longer change with the date of writing, and the clock tree script's arrival reading no
+  longer takes `---` as a number (`runs/clock_trees_01.rst`).
 
 Open (each in `signoff/pending` where it is a row):
 
-- DRC window coverage at the top: on main's GDS the draws of seeds 10, 8, 12, 11, 31, 14, 33 and 71 put 79 of the
-  80 memories inside a window, 64 at their pin edge, with no judged marker (`runs/drc_seeds_03.rst`). Ingress bank 2
-  of `u_pipe5` lies in squares that none of 34 screened draws drew; its seven other copies at the top and the
-  partition's own draws have covered that memory. Stock M4.S.3 markers at the threshold memories' pin edges are not
+- the sustained rate: the specification's one admission, one release and one rollback a cycle per pipeline is
+  missed for traffic whose ingress entries fall in two banks (989 to 999 milli in `make rate-bench`, and 995 in
+  the `classes` run at seeds 8, 9 and 18 of 1 to 20) or in one bank (591 to 609 milli). A lookup owns its bank's
+  read port, and credits to other entries of the bank wait (V3 in `doc/design_review.rst`,
+  `runs/rate_banks_01.rst`). Sign-off's goal figure comes from the `workload` run, which reads 1000;
+- DRC window coverage at the top: the top was laid out again, and sign-off's draw on the new GDS put 54 of the 80
+  memories inside a window, 31 at their pin edge, with no judged marker. No further draw was run on this layout.
+  Each of the partition's ten memories lay inside a window in at least three of its eight copies, and the
+  partition's own draws have covered all ten. Stock M4.S.3 markers at the threshold memories' pin edges are not
   judged by sign-off;
 - the partition's hold margin: with the budget its worst hold is +0.16 ps (shift at TT), against the plan's aim of
-  keeping some margin for flat timing; flat timing passes all the same (hold +7.2 ps at FF, +24.1 ps at SS);
-- the top's SLVT share is 25.0 % (limit 28 %), against 11.1 % on the layouts of release 1.0. `make vt-stages`
-  traced it to the routed stage's repair pass for any gain, which added 3,596 SLVT cells and moved 5,604 cells to
-  SLVT, most in one rebuffering round (`runs/vt_stages_01.rst`). The threshold hook aims at 26 % and so swapped
-  none back; a lower aim would change the top's layout and was not tried;
-- the top's flow reads its own timing differently from sign-off, and a small change in the partition's views moved
-  the top's routed setup from -106 ps to -129 ps in the flow's reading before the new route repair
-  (`runs/group_spread_02.rst`);
-- instance counts above the plan's estimates; the review of the crossbar change left V3 (credits waiting behind a
-  bank's lookups) open (`doc/design_review.rst`).
+  keeping some margin for flat timing; flat timing passes all the same (hold +3.8 ps in shift and +7.5 ps in func
+  and capture at FF, +24.0 ps at SS);
+- the top's layout is sensitive to small changes: the first layout of the mended RTL read -116.9 ps in the flow and
+  -103.4 ps at sign-off on the crossbar, until `test_mode`'s paths got their own budget, and the top's setup margin
+  is now +16.1 ps where the earlier layout had +71.6 ps (`runs/make_signoff_03.rst`);
+- instance counts above the plan's estimates.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS with OCV, partition | 800 MHz | setup +1.5 ps with 8 ps of group clock spread, hold +0.16 ps, all modes and corners | `pipe_signoff_07` |
-| core clock at SS with OCV, top | 800 MHz | setup +71.6 ps in func and capture, +86.2 ps in shift, hold +7.2 ps, all at their corners | `top_signoff_04` |
-| flat timing across the hierarchy | all modes at SS and FF | setup +21.2 ps (func, capture) and +30.4 ps (shift) at SS; hold +24.1 ps at SS and +7.2 ps in every mode at FF | own checks |
-| sustained rate per pipeline | 1000 milli | 1000 in every bench run, and at seeds 1 to 20 of `classes` and `workload` | `top_signoff_04`, `pipe_signoff_07`; seeds in `runs/pipe_signoff_05.rst` (same RTL) |
+| core clock at SS with OCV, partition | 800 MHz | setup +1.5 ps with 8 ps of group clock spread, hold +0.16 ps, all modes and corners | `pipe_signoff_08` |
+| core clock at SS with OCV, top | 800 MHz | setup +16.1 ps in func and capture, +50.1 ps in shift, hold +3.8 ps, all at their corners | `top_signoff_06` |
+| flat timing across the hierarchy | all modes at SS and FF | setup +16.1 ps (func, capture) and +30.1 ps (shift) at SS; hold +24.0 ps at SS, +7.5 ps (func, capture) and +3.8 ps (shift) at FF | own checks |
+| paths from `test_mode` (held by case analysis in every sign-off mode) | within the cycle in which it falls, 250 ps at the pin | setup +34.4 ps at SS (`test_mode` to `u_tcc.u_gate_pipe3_g2`) and +426.6 ps at FF, hold +132.4 ps and +65.7 ps, flat over 69,554 endpoints; the fault session at 90 % of the period misses on all of them | own checks |
+| sustained rate per pipeline | 1000 milli | missed with the ingress entries in two banks (989 to 999, and 995 in `classes` at 3 of 20 seeds) and in one bank (591 to 609); 1000 in the twelve bench runs at their default seeds | `runs/rate_banks_01.rst`, `top_signoff_06`, `pipe_signoff_08` |
 | scan chains per level, balance | 16 and 8, within 10 % | 16 chains per partition, 8 at the top, each level within 10 %; shift simulation through all 136 chains under random functional inputs passes | own checks |
 | scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.6 % with the top | own checks |
-| SLVT share of instances | at most 28 % | 13.4 % partition, 25.0 % top | own checks |
-| hold buffers | under 10 % of cell area | 3.3 % partition, 4.8 % top | own checks |
+| SLVT share of instances | at most 28 % | 13.4 % partition, 11.0 % top | own checks |
+| hold buffers | under 10 % of cell area | 3.3 % partition, 4.1 % top | own checks |
 | partition utilization | 54 % | 53.9 % at the floorplan, 63.2 % final | own checks |
-| group clock spread at the partitions' pins | within the partition's budget | 5.9 to 6.3 ps at SS, 3.3 to 3.8 ps at FF, budget 8 ps, which the partition is signed off with | own checks |
-| outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_signoff_04` |
-| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 0.762 % func, 0.456 % shift (worse rail; estimates, memories at the specification's power) | own checks |
-| static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition 0.176 % and 0.254 %; top 1.88 % and 1.74 % (estimates, memories at their Liberty power) | `pipe_signoff_07`, `top_signoff_04` |
-| coverage | 90 % of lines and branches | 100 % at both levels | `pipe_signoff_07`, `top_signoff_04` |
-| mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 28 and 20 | `pipe_signoff_07`, `top_signoff_04` |
-| instances | 25,000 partition, 15,000 top (estimates) | 42,494 and 69,948 placed logic cells | own checks |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further partition draws and eight top draws on main's GDS | `pipe_signoff_07`, `top_signoff_04`, `runs/drc_seeds_02.rst`, `runs/drc_seeds_03.rst` |
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels from a clean checkout by `make signoff`; the release bars passed on the layouts of release 1.0 | `pipe_signoff_07`, `top_signoff_04`, `pipe_release_02`, `top_release_01` |
+| group clock spread at the partitions' pins | within the partition's budget | 5.7 to 6.3 ps at SS, 3.2 to 3.6 ps at FF, budget 8 ps, which the partition is signed off with | own checks |
+| outline | about 4:3 | 428.1 x 326.2 um (0.762) | `top_signoff_06` |
+| static IR drop at 1.25 times peak, func and shift | 0.5 % partition, 2.5 % top (3 % together) | partition 0.270 % func, 0.068 % shift; top 0.752 % func, 0.478 % shift (worse rail; estimates, memories at the specification's power) | own checks |
+| static IR drop at the workload's power (sign-off) | 0.4 % partition, 2.0 % top | partition 0.176 % and 0.254 %; top 1.88 % and 1.74 % (estimates, memories at their Liberty power) | `pipe_signoff_08`, `top_signoff_06` |
+| coverage | 90 % of lines and branches | lines 100 % at both levels; branches 97.4 % partition, 97.6 % top | `pipe_signoff_08`, `top_signoff_06` |
+| mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 29 and 20 | `pipe_signoff_08`, `top_signoff_06` |
+| instances | 25,000 partition, 15,000 top (estimates) | 42,494 and 62,918 placed logic cells | own checks |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further draws of the partition's GDS | `pipe_signoff_08`, `top_signoff_06`, `runs/drc_seeds_02.rst` |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels; the release bars passed on the layouts of release 1.0 | `pipe_signoff_08`, `top_signoff_06`, `pipe_release_02`, `top_release_01` |
 
-"Own checks" are the project's scripts on the outputs of `pipe_signoff_07` and `top_signoff_04`, run by
-`make signoff` (`runs/make_signoff_02.rst`).
+"Own checks" are the project's scripts on the outputs of `pipe_signoff_08` and `top_signoff_06`, run by
+`checks/run_signoff` (`runs/make_signoff_03.rst`).
 
 ## Building
 
@@ -142,14 +155,16 @@ Open (each in `signoff/pending` where it is a row):
 | `make check-drc-windows-top` | the same for the 80 memories of the top's partitions, over the runs named in `DRC_RUNS_TOP` |
 | `make vt-stages` | the top's logic cells by threshold at each saved stage, with what each stage added and swapped (`VT_LEVEL=adm_pipe` for the partition) |
 | `make pipe-final-picture`, `make top-final-picture` | the final layout pictures, without wires |
-| `make hol-bench`, `make unit` | the head-of-line bench and the unit benches of the controller and a crossbar plane |
+| `make hol-bench`, `make unit` | the head-of-line bench and the unit benches of the controller (from five start states) and a crossbar plane |
+| `make rate-bench` | the testbench's `banks` run with the ingress entries in two banks and in one, seeds 1 to 4, listing each run's rate and verdict |
+| `make check-mode-change-timing` | the paths from `test_mode`, which every sign-off mode holds by case analysis, flat at SS and FF with the constraints of all modes, and a fault session that must miss |
 
 The test command is `make check`. `build/` may be a link to a folder outside the checkout.
 
 The project's own sign-off checks, which `make signoff` runs after the command, are the scan shift simulation
 through every chain of the final netlists with random values on every functional input, and its planted fault,
 the four-state simulation, the group clock spread, flat timing across the hierarchy in all three
-modes at SS and FF, static IR drop at 1.25 times peak power in `func` and `shift` against 0.5 % (partition) and
+modes at SS and FF, the timing of the paths from `test_mode` (mode change timing), static IR drop at 1.25 times peak power in `func` and `shift` against 0.5 % (partition) and
 2.5 % (top), and the hold buffer, SLVT, utilization and instance figures. The constraints set no maximum slew on
 clock paths, so no clock-path slew check is needed.
 
