@@ -48,8 +48,8 @@ test, and the commit that makes one names it (`a7a6ab1`, `5962199`, `fc1c49a`).
 | group clock spread | `make check-group-spread` on the same outputs | `498d589` | pass |
 
 Commits after `1114bb1` mend the group clock spread check (`498d589`), which the CI suite does not run, and add
-records and documents. CI (`.ci/run` with an empty HOME) passed on a fresh clone of `1114bb1`, 18 of 18 steps
-(39 minutes with `SIGNOFF_CORES=6`).
+records and documents. CI (`.ci/run` with an empty HOME) passed on fresh clones of `1114bb1` and `cc4b628`, 18 of
+18 steps each.
 
 Closed:
 
