@@ -427,6 +427,8 @@ While ``verdict_ready`` stays high and the ingress view is ready, the rollback r
 
 Without contention a cell's verdict shows 18 cycles after its transfer, a dropped cell's 6 cycles after, an ingress threshold write's 6 cycles after, an egress threshold write's 16 cycles after, and that of a configuration which completes at once 4 cycles after.
 An egress threshold write's request leaves on ``req_out_valid`` 3 cycles after its transfer, where a cell's leaves after 5.
+Requests leave in descriptor order, and a cell or an ingress threshold write holds the requests behind it until its ingress result.
+An egress threshold write that follows one of them therefore leaves up to 2 cycles later and shows its verdict up to 18 cycles after its transfer, 1 cycle less for each cycle without a transfer in between.
 Where the intervals of a lookup and a credit of one entry do not overlap, their order is fixed by the rules in `Counters`_.
 Where they overlap the order is free, and a testbench must accept the verdict that either order gives.
 Once all traffic has stopped and the credit queues have drained (64 idle cycles), every counter equals the charges that the verdicts report minus the credits given, whatever the order was, provided that no credit exceeded its counter.
