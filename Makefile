@@ -67,9 +67,16 @@ MODE_PIPE_SIGNOFF ?= build/signoff/adm_pipe
 MODE_TOP_SIGNOFF ?= build/signoff/adm_top
 MODE_OUT ?= build/checks/mode_change_timing
 
-.PHONY: check-mode-change-timing
+.PHONY: check-mode-change-timing check-test-mode-budget
 check-mode-change-timing:
 	checks/mode_change_timing $(MODE_PIPE_SIGNOFF) $(MODE_TOP_SIGNOFF) --out $(MODE_OUT)
+
+# The same paths at the specification's 500 ps for test_mode at the pin (40 % of the period), at SS, where the
+# constraints give 250 ps. This is a listed miss.
+TEST_MODE_SHARE = 0.4
+check-test-mode-budget:
+	checks/mode_change_timing $(MODE_PIPE_SIGNOFF) $(MODE_TOP_SIGNOFF) --out $(MODE_OUT)_budget \
+	  --budget $(TEST_MODE_SHARE) --corners SS --fault-budget 0
 
 # DRC WINDOWS
 # The sign-off DRC draws a share of the die's windows. This lists which of the partition's memories lay inside

@@ -470,7 +470,7 @@ capture           test_mode 1,           ``clk`` 1.25 ns                        
 * In shift the case analysis sits on the SE pins of the scan flops and not on ``scan_en``. Holding the port at 1 would also hold the functional clock gates' test pins at 1, and the timer passes no edge through such a gate, which would leave the registers behind them unclocked.
 * The flow's constraints leave ``test_mode`` and ``scan_en`` free and define every clock at once, so that repair sees the paths of all three modes. The core and shift clocks share the group clock ports as physically exclusive groups. At the top each gate output carries a copy of ``clk`` beside its shift clock, because a clock defined on a pin hides the clocks that reach it from upstream.
 * At the top the scan flops take their scan enable from the controller and not from the ``scan_en`` port, so in func and shift the case analysis is put on their SE pins as well.
-* Every sign-off mode holds ``test_mode`` by case analysis, so its paths are timed only by the flow's constraints and by the own mode change timing check. They carry a change only when the mode changes. When ``test_mode`` falls, every stagger gate's enable and every partition's scan enable must follow within that cycle, because the gates pass ``clk`` from the edge that ends it. ``test_mode`` therefore gets 250 ps at the pin, and the OR of each gate's enable stands at its gate.
+* Every sign-off mode holds ``test_mode`` by case analysis, so its paths are timed only by the flow's constraints and by the own mode change timing check. They carry a change only when the mode changes. When ``test_mode`` falls, every stagger gate's enable and every partition's scan enable must follow within that cycle, because the gates pass ``clk`` from the edge that ends it. The gates sit early on the clock tree, and the partitions hold 500 ps of the cycle for the scan enable's tree, so these paths need ``test_mode`` 250 ps after the edge at the pin, and the 500 ps of the port table is missed. The flow's constraints give ``test_mode`` 250 ps, and the OR of each gate's enable stands at its gate.
 * Apart from the flow's clock groups, one timing exception is used. In shift the top's constraints set a setup false path from ``desc_valid``, ``desc_data``, ``verdict_ready``, ``release_valid``, ``release_data`` and ``thru_in``, because every scan flop takes its scan input there and no functional input reaches a captured value. Their hold stays timed, and the scan shift simulation drives these inputs with new random values in every cycle.
 * In shift the scan flops' D checks and the macros' input checks are still timed. A functional path from group ``k`` to group ``k+1`` then has 1.25 ns with 150 ps of uncertainty, 110 ps less than in func. Each view's banks and pipeline are kept in one group, so such paths are few.
 * In capture every group takes ``clk``, so the scan enable, scan input and clock gate test paths are timed at 1.25 ns, with the scan ports at 40% of the core period.
@@ -538,7 +538,7 @@ scan in, shift     2.000 in   pin to partition input by 3.000                   
 scan out, shift    2.000 out  partition output at 2.000, port needs it by 2.850  0.850 ns
 scan in, capture   0.500 in   pin to partition input by 1.000                    0.500 ns
 scan out, capture  0.500 out  partition output at 0.250, port needs it by 0.710  0.460 ns
-test_mode          0.250 in   pin to partition input by 0.750, stagger gates     0.500 ns
+test_mode          0.500 in   pin to partition input by 0.750, stagger gates     0.250 ns
 partition scan_en  none       controller register to partition input by 0.750    0.750 ns
 through bus        0.650 in   top only, pin to first stage                       0.560 ns
 through bus        0.600 out  top only, second stage to pin                      0.610 ns

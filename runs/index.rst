@@ -418,3 +418,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - 0
      - 0 judged, 284 of 1,419 windows; 54 of 80 memories inside a window
      - 7,501.7
+   * - ``test_mode_budget_01``
+     - both
+     - fc1c49a
+     - own check only: the paths from ``test_mode`` flat at SS with the specification's 500 ps at the pin, on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``
+     - -215.6 (flat, at 500 ps)
+     - not read
+     - +132.4 (SS)
+     - not run
+     - not run
+     - not read

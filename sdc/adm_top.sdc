@@ -130,7 +130,8 @@ set_input_delay {*}$core -max $core_test_delay [get_ports {rst_n scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {rst_n scan_en}]
 
 # test_mode reaches the stagger gates, which sit near the root of the clock tree, and the partitions' scan
-# enable through one gate, both within the cycle in which it falls. It gets half of that budget.
+# enable through one gate, both within the cycle in which it falls. These paths miss the 40 % that the
+# specification gives the test ports, so the constraints take the 20 % that they need, and the miss is listed.
 set mode_delay [expr {$core_period * 0.2}]
 set_input_delay {*}$core -max $mode_delay [get_ports test_mode]
 set_input_delay {*}$core -min 0 [get_ports test_mode]

@@ -64,8 +64,6 @@ Closed:
   rises (`fc1c49a`). The testbench judges the through bus in every cycle with `test_mode` at 0 from power-up on,
   and the controller's unit bench runs from five start states with both cases of `test_mode` rising; both failed
   on the controller before the mend;
-- the paths from `test_mode`, which every sign-off mode holds by case analysis: `test_mode` gets 250 ps at the pin,
-  and the own mode change timing check passes on them at SS and FF, with a fault session that must miss;
 - both levels: every check of the sign-off command in all three modes at SS and FF, IR drop, LVS and DRC on the
   windows drawn (`pipe_signoff_08`, `top_signoff_06`), and the release bars on the layouts of release 1.0;
 - the group clock spread: the partition is signed off with 8 ps of spread between its group clocks in every mode
@@ -100,11 +98,17 @@ Open (each in `signoff/pending` where it is a row):
   Each of the partition's ten memories lay inside a window in at least three of its eight copies, and the
   partition's own draws have covered all ten. Stock M4.S.3 markers at the threshold memories' pin edges are not
   judged by sign-off;
+- `test_mode`'s budget at the pin: the specification gives it 500 ps, as `rst_n` and `scan_en` (40 % of the core
+  period), and its paths, which must carry a fall to every stagger gate and every partition's scan enable within
+  that cycle, miss it by 215.6 ps at SS (`make check-test-mode-budget`). The gates sit early on the clock tree,
+  and the partitions keep 500 ps of the cycle for their scan enable trees. The design needs 250 ps at the pin, which
+  the flow's constraints give and at which the own mode change timing check passes at SS and FF, with a fault
+  session that must miss;
 - the partition's hold margin: with the budget its worst hold is +0.16 ps (shift at TT), against the plan's aim of
   keeping some margin for flat timing; flat timing passes all the same (hold +3.8 ps in shift and +7.5 ps in func
   and capture at FF, +24.0 ps at SS);
 - the top's layout is sensitive to small changes: the first layout of the mended RTL read -116.9 ps in the flow and
-  -103.4 ps at sign-off on the crossbar, until `test_mode`'s paths got their own budget, and the top's setup margin
+  -103.4 ps at sign-off on the crossbar, until `test_mode`'s paths were given 250 ps, and the top's setup margin
   is now +16.1 ps where the earlier layout had +71.6 ps (`runs/make_signoff_03.rst`);
 - instance counts above the plan's estimates.
 
@@ -115,7 +119,7 @@ Open (each in `signoff/pending` where it is a row):
 | core clock at SS with OCV, partition | 800 MHz | setup +1.5 ps with 8 ps of group clock spread, hold +0.16 ps, all modes and corners | `pipe_signoff_08` |
 | core clock at SS with OCV, top | 800 MHz | setup +16.1 ps in func and capture, +50.1 ps in shift, hold +3.8 ps, all at their corners | `top_signoff_06` |
 | flat timing across the hierarchy | all modes at SS and FF | setup +16.1 ps (func, capture) and +30.1 ps (shift) at SS; hold +24.0 ps at SS, +7.5 ps (func, capture) and +3.8 ps (shift) at FF | own checks |
-| paths from `test_mode` (held by case analysis in every sign-off mode) | within the cycle in which it falls, 250 ps at the pin | setup +34.4 ps at SS (`test_mode` to `u_tcc.u_gate_pipe3_g2`) and +426.6 ps at FF, hold +132.4 ps and +65.7 ps, flat over 69,554 endpoints; the fault session at 90 % of the period misses on all of them | own checks |
+| paths from `test_mode` (held by case analysis in every sign-off mode) | within the cycle in which it falls, 500 ps at the pin | missed: setup -215.6 ps at SS with 500 ps (`test_mode` to `u_tcc.u_gate_pipe3_g2`); the design needs 250 ps, at which setup is +34.4 ps at SS (`test_mode` to `u_tcc.u_gate_pipe3_g2`) and +426.6 ps at FF, hold +132.4 ps and +65.7 ps, flat over 69,554 endpoints; the fault session at 90 % of the period misses on all of them | own checks |
 | sustained rate per pipeline | 1000 milli | missed with the ingress entries in two banks (989 to 999, and 995 in `classes` at 3 of 20 seeds) and in one bank (591 to 609); 1000 in the twelve bench runs at their default seeds | `runs/rate_banks_01.rst`, `top_signoff_06`, `pipe_signoff_08` |
 | scan chains per level, balance | 16 and 8, within 10 % | 16 chains per partition, 8 at the top, each level within 10 %; shift simulation through all 136 chains under random functional inputs passes | own checks |
 | scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.6 % with the top | own checks |
@@ -158,6 +162,7 @@ Open (each in `signoff/pending` where it is a row):
 | `make hol-bench`, `make unit` | the head-of-line bench and the unit benches of the controller (from five start states) and a crossbar plane |
 | `make rate-bench` | the testbench's `banks` run with the ingress entries in two banks and in one, seeds 1 to 4, listing each run's rate and verdict |
 | `make check-mode-change-timing` | the paths from `test_mode`, which every sign-off mode holds by case analysis, flat at SS and FF with the constraints of all modes, and a fault session that must miss |
+| `make check-test-mode-budget` | the same paths at SS with the specification's 500 ps for `test_mode` at the pin (a listed miss) |
 
 The test command is `make check`. `build/` may be a link to a folder outside the checkout.
 
