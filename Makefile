@@ -252,29 +252,56 @@ hol-bench:
 	grep -qx "BENCH PASS" $(HOL_DIR)/run.log && ! grep -q "BENCH FAIL" $(HOL_DIR)/run.log
 
 # BANK RATE BENCH
-# The testbench's banks run with every pipeline's ingress entries in two banks and in one, at four seeds each.
-# It measures a listed miss, so each run's figures and verdict are printed, and the target fails only on a run
-# that gives no figure or no verdict. The bench is compiled without optimization, which builds it in under two
-# minutes where the default level spends some sixteen on one large generated file.
+# The testbench's banks run with every pipeline's ingress entries in two banks and in one, one draw per seed.
+# The rate is a listed miss, and a draw's BENCH FAIL on its rate alone is expected. A draw fails the target when
+# its bank_rate_milli is below the least figure stated for its bank count (RATE_FLOOR_n, the lowest measured
+# over these seeds), when a figure or the verdict is missing, or when it has any other mismatch. The bench is
+# compiled without optimization, which builds it in under two minutes where the default level spends some
+# sixteen on one large generated file.
 RATE_DIR = build/rate
 RATE_BANKS = 2 1
-RATE_SEEDS = 1 2 3 4
+RATE_SEEDS = $(shell seq 1 64)
+RATE_FLOOR_2 = 958
+RATE_FLOOR_1 = 562
+RATE_JOBS ?= 4
 rate-bench:
 	mkdir -p $(RATE_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module adm_tb -Mdir $(RATE_DIR)/obj \
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" tb/adm_shift_window.sv models/*.sv rtl/*.sv tb/adm_ref_model.sv \
 	  tb/adm_tb.sv > $(RATE_DIR)/build.log 2>&1 || { tail -20 $(RATE_DIR)/build.log; exit 1; }
-	@failed=0; for banks in $(RATE_BANKS); do for seed in $(RATE_SEEDS); do \
-	  log=$(RATE_DIR)/banks$${banks}_seed$${seed}.log; \
-	  $(RATE_DIR)/obj/Vadm_tb +test=banks +banks=$$banks +seed=$$seed > $$log 2>&1; \
-	  rate=$$(sed -n 's/^FIGURE bank_rate_milli //p' $$log); \
-	  low=$$(sed -n 's/^FIGURE desc_ready_low_cycles //p' $$log); \
-	  verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log); \
-	  echo "banks $$banks seed $$seed: bank_rate_milli $${rate:-none}, desc_ready_low_cycles $${low:-none}," \
-	    "$${verdict:-no verdict}"; \
-	  { grep '^rates by pipeline' $$log; grep '^MISMATCH' $$log | head -3; } | sed 's/^/  /'; \
-	  [ -n "$$rate" ] && [ -n "$$low" ] && [ -n "$$verdict" ] || failed=1; \
-	done; done; exit $$failed
+	rm -f $(RATE_DIR)/banks*_seed*.log
+	for banks in $(RATE_BANKS); do for seed in $(RATE_SEEDS); do echo $$banks $$seed; done; done | \
+	  xargs -P $(RATE_JOBS) -n 2 sh -c '$(RATE_DIR)/obj/Vadm_tb +test=banks +banks=$$0 +seed=$$1 \
+	    > $(RATE_DIR)/banks$${0}_seed$${1}.log 2>&1; true'
+	@failed=0; summary=""; $(foreach banks,$(RATE_BANKS),floor_$(banks)=$(RATE_FLOOR_$(banks));) \
+	for banks in $(RATE_BANKS); do \
+	  floor_name=floor_$$banks; floor=$${!floor_name}; \
+	  [ -n "$$floor" ] || { echo "banks $$banks: no RATE_FLOOR_$$banks"; failed=1; }; \
+	  least=; \
+	  for seed in $(RATE_SEEDS); do \
+	    log=$(RATE_DIR)/banks$${banks}_seed$${seed}.log; \
+	    rate=$$(sed -n 's/^FIGURE bank_rate_milli //p' $$log); \
+	    release=$$(sed -n 's/^FIGURE release_rate_milli //p' $$log); \
+	    low=$$(sed -n 's/^FIGURE desc_ready_low_cycles //p' $$log); \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log); \
+	    counts=$$(sed -n 's/^\([0-9]*\) model mismatches, \([0-9]*\) bench mismatches$$/\1 \2/p' $$log); \
+	    result=ok; \
+	    if [ -z "$$rate" ] || [ -z "$$release" ] || [ -z "$$low" ] || [ -z "$$verdict" ]; then \
+	      result="FAIL, figure or verdict missing"; \
+	    elif [ -n "$$floor" ] && [ "$$rate" -lt "$$floor" ]; then \
+	      result="FAIL, below $$floor"; \
+	    elif [ "$$verdict" = "BENCH FAIL" ] && ! { [ "$$rate" -lt 1000 ] && [ "$$counts" = "0 1" ]; }; then \
+	      result="FAIL, $$(grep '^MISMATCH' $$log | grep -v 'bank_rate_milli is' | head -1)"; \
+	    fi; \
+	    echo "banks $$banks seed $$seed: bank_rate_milli $${rate:-none}, release_rate_milli $${release:-none}," \
+	      "desc_ready_low_cycles $${low:-none}, $${verdict:-no verdict}, $$result"; \
+	    [ "$$result" = ok ] || failed=1; \
+	    [ -n "$$rate" ] && { [ -z "$$least" ] || [ "$$rate" -lt "$$least" ]; } && least=$$rate; \
+	  done; \
+	  summary="$$summary banks $$banks least $${least:-none} (floor $${floor:-none}),"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "rate-bench:$$summary PASS"; else echo "rate-bench:$$summary FAIL"; fi; \
+	exit $$failed
 
 # UNIT BENCHES
 # The test clock controller in all three modes (groups clocked per edge, stop windows, capture pulses) and one

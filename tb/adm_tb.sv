@@ -95,6 +95,7 @@ module adm_tb;
   bit release_from_pool [8];
   bit release_started [8];              // auto release runs on once the backlog has built up
   bit release_by_cycle;                 // auto releases follow the banks run's source order
+  bit accept_every_cell;                // a cell verdict other than accepted is a mismatch
   int release_pick [8];                 // place in the pool of the cell on offer
   int verdict_ready_pct [8];
   bit [8:0] tag_next [8];
@@ -134,16 +135,22 @@ module adm_tb;
   // Each ingress view takes one remote credit a cycle, so the releases of the eight pipelines must credit
   // eight different source pipelines in every cycle. Pipeline p takes the oldest cell of source p - 1 - k,
   // with k stepped every four cycles on the global count as the traffic's rotation is, which makes the
-  // sources a permutation in every cycle. The banks run takes source p + c in cycle c instead, to match its
-  // cells' destinations. Without a cell of that source the oldest is taken.
+  // sources a permutation in every cycle. The banks run takes source p + c in offer cycle c instead, to match
+  // its cells' destinations. Without a cell of that source the oldest is taken.
   function automatic int release_choice(int p);
     int source;
-    source = release_by_cycle ? (p + cycle) % 8 : (p + 7 - (cycle / 4) % 7) % 8;
+    source = release_by_cycle ? (p + cycle + 1) % 8 : (p + 7 - (cycle / 4) % 7) % 8;
     for (int i = 0; i < release_pool[p].size(); i++)
       if (release_pool[p][i][47:45] == source[2:0])
         return i;
     release_misses++;
     return 0;
+  endfunction
+
+  // The banks run's cells in its window, as transferred in this cycle
+  function automatic void check_step_cell(int p, bit [63:0] d);
+    if (d[63] || d[62:60] != 3'(p + cycle) || (d[57:56] ^ d[53:52]) != 2'(cycle) || d[44:35] != 10'd1)
+      bench_fail($sformatf("pipe %0d took cell %h off the banks traffic", p, d));
   endfunction
 
   function automatic bit [47:0] release_word(int p, bit [63:0] d, bit [15:0] v);
@@ -181,6 +188,8 @@ module adm_tb;
           desc_since_reset = 1'b1;
           if (measuring)
             count_desc[p]++;
+          if (measuring && release_by_cycle)
+            check_step_cell(p, desc_data[64*p +: 64]);
         end
         if (desc_queue[p].size() > 0)
           void'(desc_queue[p].pop_front());
@@ -196,17 +205,16 @@ module adm_tb;
           desc_valid[p] <= 1'b0;
         end
         else if (desc_queue[p].size() > 0) begin
-          if (desc_queue[p][0].route != 0) begin
-            desc_queue[p][0].data[62:60] = 3'(route_destination(desc_queue[p][0].route, p, cycle + 1));
-            if (desc_queue[p][0].route == -STEP)
-              desc_queue[p][0].data[53:52] = desc_queue[p][0].data[57:56] ^ 2'(cycle + 1);
-            desc_queue[p][0].route = 0;
-          end
+          address_offer(p);
           desc_valid[p] <= 1'b1;
           desc_data[64*p +: 64] <= desc_queue[p][0].data;
         end
         else
           desc_valid[p] <= 1'b0;
+      end
+      else if (desc_queue[p].size() > 0 && desc_queue[p][0].route == -STEP) begin
+        address_offer(p);
+        desc_data[64*p +: 64] <= desc_queue[p][0].data;
       end
 
       // verdict link
@@ -230,6 +238,8 @@ module adm_tb;
         else begin
           bit [63:0] d;
           d = pending[p].pop_front();
+          if (accept_every_cell && !d[63] && !(v[15] && v[11:10] == 2'd0))
+            bench_fail($sformatf("pipe %0d tag %0d not accepted, verdict %h", p, v[8:0], v));
           if (!d[63] && v[15] && v[11:10] == 2'd0)
             release_pool[d[62:60]].push_back(release_word(p, d, v));
         end
@@ -248,6 +258,8 @@ module adm_tb;
           model.log_release(p, cycle, release_data[48*p +: 48]);
           if (measuring)
             count_release[p]++;
+          if (measuring && release_by_cycle && release_data[48*p+45 +: 3] != 3'(p + cycle))
+            bench_fail($sformatf("pipe %0d took a release of source %0d", p, release_data[48*p+45 +: 3]));
         end
         if (release_from_pool[p] && release_pool[p].size() > release_pick[p])
           release_pool[p].delete(release_pick[p]);
@@ -256,7 +268,7 @@ module adm_tb;
       end
       if (tracking && release_ready[p] !== 1'b1)
         release_low_cycles++;
-      hold = release_valid[p] === 1'b1 && release_ready[p] !== 1'b1;
+      hold = release_valid[p] === 1'b1 && release_ready[p] !== 1'b1 && !(release_by_cycle && release_from_pool[p]);
       if (!hold) begin
         release_valid[p] <= 1'b0;
         if (release_queue[p].size() > 0) begin
@@ -376,8 +388,8 @@ module adm_tb;
   // four cycles on the global count. The offers of the eight pipelines then form a permutation in every cycle,
   // also after one of them was held back, which a destination fixed when queued would not. MEET_STEADY and
   // MEET_BURST follow the two patterns of the contention run in the same way. A cell sent to STEP takes
-  // destination p + c in its first offer cycle c, and the low bits of its queue put its egress entry in bank
-  // c mod 4.
+  // destination p + c in every offer cycle c, held ones included, and the low bits of its queue put its egress
+  // entry in bank c mod 4.
   function automatic void send_cell(int p, int dst, int dst_port, int queue, int src_port, int pg, int size,
                                     int gap = 0);
     send(p, cell_word(dst < 0 ? 0 : dst, dst_port, queue, src_port, pg, size), gap, dst < 0 ? -dst : 0);
@@ -445,6 +457,7 @@ module adm_tb;
 
   function automatic void defaults();
     release_by_cycle = 1'b0;
+    accept_every_cell = 1'b0;
     for (int p = 0; p < 8; p++) begin
       release_auto[p] = 1'b0;
       release_backlog[p] = 0;
@@ -795,11 +808,32 @@ module adm_tb;
     endcase
   endfunction
 
+  // Wait until every release pool holds at least depth accepted cells of every source.
+  task automatic wait_pools(int depth);
+    bit short;
+    short = 1'b1;
+    while (short) begin
+      int held [8][8];
+      clocks(8);
+      short = 1'b0;
+      for (int d = 0; d < 8; d++) begin
+        for (int s = 0; s < 8; s++)
+          held[d][s] = 0;
+        foreach (release_pool[d][i])
+          held[d][release_pool[d][i][47:45]]++;
+        for (int s = 0; s < 8; s++)
+          if (held[d][s] < depth)
+            short = 1'b1;
+      end
+    end
+  endtask
+
   // Size-1 cells at full rate on every link, with the ingress entries of every pipeline in one, two or four
   // banks (+banks=1, 2 or 4). The remote credits of such traffic drain only in cycles without a lookup to their
   // bank, so fewer banks give a lower rate once the credit queues have filled.
   task automatic test_banks();
     int banks;
+    int fill;
     int cells;
     int warm_up;
     int window;
@@ -818,21 +852,27 @@ module adm_tb;
     end
     $display("ingress entries in %0d banks", banks);
 
+    // open thresholds and pools
     start();
     for (int p = 0; p < 8; p++) begin
       for (int port = 0; port < 16; port++)
         for (int choice = 0; choice < ((banks == 4) ? 4 : 2); choice++)
           ingress_threshold(p, port, bank_pg(banks, port, choice), 8191, COUNT_LIMIT, 0, 1'b0, 7);
+      for (int port = 0; port < 15; port++)
+        for (int queue = 0; queue < 16; queue++)
+          egress_threshold(p, port, queue, COUNT_LIMIT, 7);
+      pool_size(p, 0, COUNT_LIMIT);
       pool_size(p, 1, COUNT_LIMIT);
     end
     settle();
 
-    // The queues hold enough cells for the warm-up and the whole window even at full rate.
+    // The queues hold enough cells for the pool fill, the warm-up and the window, so no link runs dry.
+    fill = 128;
     warm_up = 600;
     window = 3000;
-    cells = warm_up + window + 200;
+    cells = 8 * fill + warm_up + window + 400;
+    accept_every_cell = 1'b1;
     release_by_cycle = 1'b1;
-    auto_release(64);
     for (int c = 0; c < cells; c++)
       for (int p = 0; p < 8; p++) begin
         int port;
@@ -840,21 +880,32 @@ module adm_tb;
         send_cell(p, STEP, $urandom_range(0, 14), 4 * $urandom_range(0, 3), port,
                   bank_pg(banks, port, $urandom_range(0, (banks == 4) ? 3 : 1)), 1);
       end
-    wait_queues_below(cells - warm_up);
-    desc_low_cycles = 0;
+
+    // releases from filled pools, then the window
+    wait_pools(fill);
+    $display("release pools hold %0d cells of every source at cycle %0d", fill, cycle);
     misses = release_misses;
+    auto_release(0);
+    clocks(warm_up);
+    desc_low_cycles = 0;
     measure(window, desc_rate, release_rate, rollback_rate);
     low_cycles = desc_low_cycles;
     misses = release_misses - misses;
+    for (int p = 0; p < 8; p++)
+      if (desc_queue[p].size() == 0)
+        bench_fail($sformatf("pipe %0d ran out of cells before the end of the window", p));
+    if (misses > 0)
+      bench_fail($sformatf("%0d releases in the warm-up and window left the source order", misses));
 
     rates = "";
     for (int p = 0; p < 8; p++)
       rates = {rates, $sformatf(" %0d/%0d", count_desc[p] * 1000 / window, count_release[p] * 1000 / window)};
     $display("rates by pipeline (descriptors/releases):%s", rates);
-    $display("%0d auto releases in the window left the source order", misses);
     $display("FIGURE desc_ready_low_cycles %0d", low_cycles);
+    $display("FIGURE release_rate_milli %0d", release_rate);
     require_rate("bank_rate_milli", desc_rate < release_rate ? desc_rate : release_rate);
     settle();
+    accept_every_cell = 1'b0;
     final_check();
   endtask
 
@@ -899,6 +950,19 @@ module adm_tb;
       return spare[phase];
     end
     return (phase == 0) ? 3 : spare[phase - 1];
+  endfunction
+
+  // Routed fields of the head of pipeline p's queue for its offer in the next cycle
+  function automatic void address_offer(int p);
+    int route;
+    route = desc_queue[p][0].route;
+    if (route == 0)
+      return;
+    desc_queue[p][0].data[62:60] = 3'(route_destination(route, p, cycle + 1));
+    if (route == -STEP)
+      desc_queue[p][0].data[53:52] = desc_queue[p][0].data[57:56] ^ 2'(cycle + 1);
+    else
+      desc_queue[p][0].route = 0;
   endfunction
 
   function automatic int route_destination(int route, int p, int c);
