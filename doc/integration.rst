@@ -370,7 +370,7 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle und
 
 * In every cycle the reservations of the eight pipelines go to eight different destination pipelines, and the ingress credits of the eight releases go to eight different source pipelines, as in a permutation that may change from cycle to cycle. Bursts in which sources meet one destination are carried at full rate only in the patterns given in *Creedite-ADM interface*, Throughput.
 * ``verdict_ready`` is high.
-* Lookups and credits spread evenly over the four banks of each view. The bank of an entry is ``port[1:0] XOR pg[1:0]`` on ingress and ``port[1:0] XOR queue[1:0]`` on egress, and a credit drains only in a cycle in which no lookup uses its bank. Traffic whose entries cover the four banks evenly loads each bank's read port about half. With the ingress entries in two banks, as with priority groups ``port + 1`` or ``port + 5``, both read ports are about full, a credit queue (8 slots per source and bank on ingress) fills now and then, and the view stops for a cycle. The testbench's ``banks`` run then reads 989 to 999 milli per pipeline, and the ``classes`` run's uniform phase, which uses those groups, 995 milli at some seeds. With all the entries in one bank the credits wait behind the lookups, and the ``banks`` run reads 591 to 609 milli (``runs/rate_banks_01.rst``). The specification's rate of one admission, one release and one rollback a cycle is therefore missed for such traffic.
+* Lookups and credits spread evenly over the four banks of each view. The bank of an entry is ``port[1:0] XOR pg[1:0]`` on ingress and ``port[1:0] XOR queue[1:0]`` on egress, and a credit drains only in a cycle in which no lookup uses its bank. Traffic whose entries cover the four banks evenly loads each bank's read port about half. With the ingress entries in two banks, as with priority groups ``port + 1`` or ``port + 5``, both read ports are about full. The testbench's ``banks`` run, which drives the traffic given in *Creedite-ADM interface*, Throughput, then reads at least 958 milli per pipeline over 64 draws (999 in 55 of them), and the ``classes`` run's uniform phase, which uses those groups, 995 milli at some seeds. In its lowest draws the tracker is full, not the view. With all the entries in one bank the credits wait behind the lookups, and the ``banks`` run reads at least 562 milli (``runs/rate_banks_02.rst``). The specification's rate of one admission, one release and one rollback a cycle is therefore missed for such traffic, and 958 and 562 milli are the least of the draws run, not bounds.
 
 Known limitations:
 

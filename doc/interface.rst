@@ -351,8 +351,24 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle whe
 * The ingress entries of the cells fall evenly in the four banks of the ingress view, and their egress entries in those of the egress view. The bank of an entry is ``port[1:0] XOR pg[1:0]`` on ingress and ``port[1:0] XOR queue[1:0]`` on egress.
 
 A lookup owns its bank's read port, and a credit to another entry of that bank drains only in a cycle without a lookup to the bank (see `Where requests meet`_).
-Traffic whose entries fall in fewer banks therefore fills a credit queue now and then, and the view stops taking lookups until the queue drains.
-Such traffic gets 989 to 999 milli per pipeline with the entries in two banks, and 591 to 609 milli with all of them in one bank, where the releases fall behind the descriptors (testbench run ``banks`` at seeds 1 to 4, with cells of size 1 and a rotating permutation of destinations and of release sources).
+With all the entries of a pipeline in one bank the credits wait behind the lookups, a credit queue fills, and the view stops taking lookups until it drains.
+With the entries in two banks both read ports are about full.
+The rate that such traffic gets is missed and is stated as the least of 64 random draws of the following traffic (testbench run ``banks`` at seeds 1 to 64).
+It is not a bound, since the low draws stand alone.
+
+* In every cycle ``c`` every pipeline ``p`` offers a cell of size 1 with a random ingress port of 16 and one of the pipeline's groups for that port at random. Its destination is (``p`` + ``c``) mod 8, and its egress entry lies in bank ``c`` mod 4.
+* In every cycle ``c`` release link ``d`` offers a release of an earlier accepted cell of source (``d`` + ``c``) mod 8. A release that is not taken is offered again in that source's next turn.
+* ``verdict_ready`` is high, thresholds and pools are open, and every cell is accepted. The release pools are filled first, and the rate is measured over 3,000 cycles.
+
+=====================================================  ============================  ==============================
+groups of port ``port``                                ingress banks                 least rate per pipeline
+=====================================================  ============================  ==============================
+(``port`` + 1) mod 8 or (``port`` + 5) mod 8           1 and 3                       958 milli (55 of 64 draws at 999)
+``port`` mod 4 or ``port`` mod 4 + 4                   0                             562 milli, set by the releases
+=====================================================  ============================  ==============================
+
+In the two-bank draws below 998 milli ``desc_ready`` fell with the tracker full, while the ingress view stopped in at most one cycle per pipeline.
+The reservation loop then ran about one cycle longer than in the other draws, and the tracker's 21 entries left none spare for it.
 
 Two patterns in which three sources meet one destination are also carried at full rate, for reservations and for the ingress credits of releases alike:
 

@@ -52,7 +52,7 @@ bench                  make target          what it checks
 =====================  ===================  ===============================================================================================
 head-of-line           ``hol-bench``        The whole top. Pipeline 0 sends to destinations A, A, B, B and pipeline 1 to A, B, A, B, with no other traffic at A or B. Prints ``FIGURE hol_throughput_milli``, the lower descriptor rate of the two over 300 cycles, which must be 1000, and checks that every verdict comes in order and accepts its cell (S1).
 test clock controller  ``unit-tcc``         The controller alone, from five start states of its registers and latches (zeros, ones, three random). Every group at every edge in func from power-up on and through reset, one group per shift edge with the scan enable high, the 8-cycle stop, a frame completed before capture, exactly two capture edges with the scan enable low, equal shift counts per group, a restarted stop window, and every group from the edge that ends the cycle in which ``test_mode`` falls (S2). ``test_mode`` rising in cycle ``T`` after functional operation with ``scan_en`` at 1: every group at the edge that ends ``T`` and none at ``T + 1``, then with ``scan_en`` at 0 no edge, and with ``scan_en`` at 1 group ``k``'s first shift edge at the end of ``T + 10 + k``.
-bank rate              ``rate-bench``       The top-level testbench's ``banks`` run. Every pipeline offers a cell of size 1 in every cycle to a rotating destination and takes a release of a rotating source, with the ingress entries in two banks and in one bank, at seeds 1 to 4. Prints ``FIGURE bank_rate_milli``, the lowest descriptor or release rate over 3,000 cycles, which the design misses (*Creedite-ADM interface*, Throughput). With the entries in four banks it reads 1000.
+bank rate              ``rate-bench``       The top-level testbench's ``banks`` run, with the traffic given in *Creedite-ADM interface*, Throughput, and the ingress entries in two banks and in one bank, at seeds 1 to 64. Each run fails on a cell that is not accepted, a cell or release off that traffic, or a link that runs out of cells. Prints ``FIGURE bank_rate_milli``, the lowest descriptor or release rate over 3,000 cycles, which the design misses. The target fails on a draw below the stated least rate (958 milli with two banks, 562 with one) or on any other mismatch. With the entries in four banks it reads 1000.
 crossbar plane         ``unit-plane``       One plane with model partitions. Latency, the credit loops, hot-spot fairness, a permutation, stalls, random traffic with order per pair, and the head-of-line case with and without a permutation around it, which must run at 1000 for every source (S1). The three-to-one pattern of X1, uniform traffic and the rotating permutation print their rates without a pass mark.
 =====================  ===================  ===============================================================================================
 

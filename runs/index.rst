@@ -428,3 +428,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not run
      - not run
      - not read
+   * - ``rate_banks_02``
+     - both
+     - fc1c49a
+     - testbench only: the ``banks`` run on its stated traffic at seeds 1 to 64, with two banks and with one, and ``classes`` at seeds 1 to 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

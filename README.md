@@ -89,10 +89,13 @@ Closed:
 Open (each in `signoff/pending` where it is a row):
 
 - the sustained rate: the specification's one admission, one release and one rollback a cycle per pipeline is
-  missed for traffic whose ingress entries fall in two banks (989 to 999 milli in `make rate-bench`, and 995 in
-  the `classes` run at seeds 8, 9 and 18 of 1 to 20) or in one bank (591 to 609 milli). A lookup owns its bank's
-  read port, and credits to other entries of the bank wait (V3 in `doc/design_review.rst`,
-  `runs/rate_banks_01.rst`). Sign-off's goal figure comes from the `workload` run, which reads 1000;
+  missed for traffic whose ingress entries fall in two banks, at least 958 milli over 64 draws of the traffic in
+  *Creedite-ADM interface*, Throughput (`make rate-bench`, 999 in 55 of them), and 995 in the `classes` run at
+  seeds 8, 9 and 18 of 1 to 20, and for traffic in one bank, at least 562 milli. These are the least of the
+  draws run, not bounds. In one bank a lookup owns the read port and the credits wait (V3 in
+  `doc/design_review.rst`). In the low two-bank draws the tracker's 21 entries are full, and with 24 entries
+  those draws read 998 and 999 in simulation; that RTL change and its layouts were not made
+  (`runs/rate_banks_02.rst`). Sign-off's goal figure comes from the `workload` run, which reads 1000;
 - DRC window coverage at the top: the top was laid out again, and sign-off's draw on the new GDS put 54 of the 80
   memories inside a window, 31 at their pin edge, with no judged marker. No further draw was run on this layout.
   Each of the partition's ten memories lay inside a window in at least three of its eight copies, and the
@@ -120,7 +123,7 @@ Open (each in `signoff/pending` where it is a row):
 | core clock at SS with OCV, top | 800 MHz | setup +16.1 ps in func and capture, +50.1 ps in shift, hold +3.8 ps, all at their corners | `top_signoff_06` |
 | flat timing across the hierarchy | all modes at SS and FF | setup +16.1 ps (func, capture) and +30.1 ps (shift) at SS; hold +24.0 ps at SS, +7.5 ps (func, capture) and +3.8 ps (shift) at FF | own checks |
 | paths from `test_mode` (held by case analysis in every sign-off mode) | within the cycle in which it falls, 500 ps at the pin | missed: setup -215.6 ps at SS with 500 ps (`test_mode` to `u_tcc.u_gate_pipe3_g2`); the design needs 250 ps, at which setup is +34.4 ps at SS (`test_mode` to `u_tcc.u_gate_pipe3_g2`) and +426.6 ps at FF, hold +132.4 ps and +65.7 ps, flat over 69,554 endpoints; the fault session at 90 % of the period misses on all of them | own checks |
-| sustained rate per pipeline | 1000 milli | missed with the ingress entries in two banks (989 to 999, and 995 in `classes` at 3 of 20 seeds) and in one bank (591 to 609); 1000 in the twelve bench runs at their default seeds | `runs/rate_banks_01.rst`, `top_signoff_06`, `pipe_signoff_08` |
+| sustained rate per pipeline | 1000 milli | missed with the ingress entries in two banks (at least 958 over 64 draws, 999 in 55 of them, and 995 in `classes` at 3 of 20 seeds) and in one bank (at least 562); 1000 in the twelve bench runs at their default seeds | `runs/rate_banks_02.rst`, `top_signoff_06`, `pipe_signoff_08` |
 | scan chains per level, balance | 16 and 8, within 10 % | 16 chains per partition, 8 at the top, each level within 10 %; shift simulation through all 136 chains under random functional inputs passes | own checks |
 | scan flops on one shift edge | at most 30 % | 26.9 % partition, 26.6 % with the top | own checks |
 | SLVT share of instances | at most 28 % | 13.4 % partition, 11.0 % top | own checks |
@@ -160,7 +163,7 @@ Open (each in `signoff/pending` where it is a row):
 | `make vt-stages` | the top's logic cells by threshold at each saved stage, with what each stage added and swapped (`VT_LEVEL=adm_pipe` for the partition) |
 | `make pipe-final-picture`, `make top-final-picture` | the final layout pictures, without wires |
 | `make hol-bench`, `make unit` | the head-of-line bench and the unit benches of the controller (from five start states) and a crossbar plane |
-| `make rate-bench` | the testbench's `banks` run with the ingress entries in two banks and in one, seeds 1 to 4, listing each run's rate and verdict |
+| `make rate-bench` | the testbench's `banks` run with the ingress entries in two banks and in one, seeds 1 to 64, failing on a draw below the stated least rate (about 20 minutes) |
 | `make check-mode-change-timing` | the paths from `test_mode`, which every sign-off mode holds by case analysis, flat at SS and FF with the constraints of all modes, and a fault session that must miss |
 | `make check-test-mode-budget` | the same paths at SS with the specification's 500 ps for `test_mode` at the pin (a listed miss) |
 
