@@ -24,8 +24,9 @@ checkout of `034f7ad` with both levels built from an empty build folder (`pipe_s
 (`top_signoff_05`) failed one routing item, which the ECO mends, and the top was then signed off again in the same
 checkout at `1114bb1` (`top_signoff_06`), followed by the project's own checks on both outputs
 (`runs/make_signoff_03.rst`). Both levels gave SIGNOFF PASS, and every own check passed, the group clock spread
-once its check read the same library copies as flat timing (`498d589`). The figures below come
-from those runs, on RTL `fc1c49a`, unless the last column names another. The picture above is of that top, made by
+once its check read the same library copies as flat timing (`498d589`). The own check of `test_mode` at the
+specification's 500 ps, added later on the same outputs, misses and is listed (`runs/test_mode_budget_01.rst`).
+The figures below come from those runs, on RTL `fc1c49a`, unless the last column names another. The picture above is of that top, made by
 `make top-final-picture`.
 
 Release 1.0 is declared at commit `a7a66ad`, on earlier layouts and the controller before its mend, whose release
@@ -46,10 +47,13 @@ test, and the commit that makes one names it (`a7a6ab1`, `5962199`, `fc1c49a`).
 | `top_signoff_06` | `signoff run signoff/adm_top.toml -j 12 --record` in the same checkout | `1114bb1` | SIGNOFF PASS, 29 passed |
 | own checks | `RUN_SIGNOFF=0 checks/run_signoff` on `pipe_signoff_08` and `top_signoff_06` | `1114bb1` | all pass but the group clock spread, which could not time the gated clocks |
 | group clock spread | `make check-group-spread` on the same outputs | `498d589` | pass |
+| `test_mode` at 500 ps | `make check-test-mode-budget` on the same outputs | `3fb7afe` | FAIL, setup -215.6 ps at SS (listed) |
+| bank rate | `make rate-bench`, 64 draws with two banks and with one | `45ab6ed` | pass against the stated least rates, 958 and 562 milli (`runs/rate_banks_02.rst`) |
 
-Commits after `1114bb1` mend the group clock spread check (`498d589`), which the CI suite does not run, and add
-records and documents. CI (`.ci/run` with an empty HOME) passed on fresh clones of `1114bb1` and `cc4b628`, 18 of
-18 steps each.
+Commits after `1114bb1` change no RTL and no layout script. They mend the group clock spread check (`498d589`),
+add the check of `test_mode` at 500 ps (`3fb7afe`, which also rewords a comment of the top's constraints), make the
+testbench's `banks` run drive its stated traffic (`45ab6ed`), and add records and documents. CI (`.ci/run` with
+an empty HOME) passed on fresh clones of `1114bb1`, `cc4b628` and `b9ffad0`, 18 of 18 steps each.
 
 Closed:
 
@@ -172,7 +176,7 @@ The test command is `make check`. `build/` may be a link to a folder outside the
 The project's own sign-off checks, which `make signoff` runs after the command, are the scan shift simulation
 through every chain of the final netlists with random values on every functional input, and its planted fault,
 the four-state simulation, the group clock spread, flat timing across the hierarchy in all three
-modes at SS and FF, the timing of the paths from `test_mode` (mode change timing), static IR drop at 1.25 times peak power in `func` and `shift` against 0.5 % (partition) and
+modes at SS and FF, the timing of the paths from `test_mode` (mode change timing, and at the specification's 500 ps, a listed miss), static IR drop at 1.25 times peak power in `func` and `shift` against 0.5 % (partition) and
 2.5 % (top), and the hold buffer, SLVT, utilization and instance figures. The constraints set no maximum slew on
 clock paths, so no clock-path slew check is needed.
 
