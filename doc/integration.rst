@@ -375,7 +375,7 @@ Every pipeline sustains one descriptor, one release and one rollback a cycle und
 Known limitations:
 
 * A credit can wait behind a bank's lookups for as long as every lookup hits one entry of that bank, and the shared totals stay high meanwhile (V3 in *Creedite-ADM design review*). It drains in the first cycle without a lookup to that bank. A drain forced by age would remove the wait, and it is not built.
-* Main's layouts pass sign-off's whole runs at both levels (``pipe_signoff_08``, ``top_signoff_06``), as release 1.0 (``a7a66ad``) passed its release runs. In ``top_signoff_06`` the closest timing items are +16.1 ps of setup in func and capture at SS and +3.8 ps of hold at FF in shift, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 29 of 30 and 20 of 20 times. The block is still not signed off in full, because two rows of ``signoff/pending`` stay open: the sustained rate above, and the top's DRC windows, which on the new top have covered 54 of the block's 80 memories in one draw, while the partition's own draws have covered all 10 of its memories (``runs/drc_seeds_02.rst``).
+* Main's layouts pass sign-off's whole runs at both levels (``pipe_signoff_08``, ``top_signoff_06``), as release 1.0 (``a7a66ad``) passed its release runs. In ``top_signoff_06`` the closest timing items are +16.1 ps of setup in func and capture at SS and +3.8 ps of hold at FF in shift, DRC finds no judged marker on 284 of 1,419 windows, and the top's mutants are caught 29 of 30 and 20 of 20 times. The block is still not signed off in full, because three rows of ``signoff/pending`` stay open: the sustained rate above, ``test_mode``'s budget at the pin below, and the top's DRC windows, which on the top's GDS have covered 79 of the block's 80 memories in seven draws (``runs/drc_seeds_04.rst``), while the partition's own draws have covered all 10 of its memories (``runs/drc_seeds_02.rst``).
 * The partition's budget of 8 ps for the spread of its group clocks is taken whole from every one of its port paths (*Creedite-ADM plan*, Port budgets), so its port timing is thin. In ``pipe_signoff_08`` the closest items are +1.5 ps of setup at SS from ``ans_in_data[49]`` and +0.16 ps of hold at TT in shift from ``verdict_ready``, which sets the worst hold in every mode and corner. The top holds the spread within the same 8 ps (see `Clocks`_).
 * Flat timing of the whole block, on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``, passes in every mode at SS and FF, setup by 16.1 ps in func and capture and by 30.1 ps in shift at SS, and hold by 7.5 ps in func and capture and by 3.8 ps in shift at FF. Flat timing counts the port budgets from a partition's register, and the top's inputs are padded for hold against that reference in the final stage (``runs/flat_hold_01.rst``). An integrator that times the block flat sees these figures, and one that times it by its Liberty model sees sign-off's.
 * ``test_mode`` is held by case analysis in every sign-off mode and in the models. Its paths, which must carry a fall within its cycle to every stagger gate and every partition's scan enable, are timed only by the flow's constraints and by the own mode change timing check. The specification gives ``test_mode`` 500 ps at the pin, as ``rst_n`` and ``scan_en``, and the design misses it: at 500 ps these paths fail by 215.6 ps at SS (``test_mode`` to ``u_tcc.u_gate_pipe3_g2``), and at 250 ps they pass (setup +34.4 ps at SS, hold +65.7 ps at FF), flat on the outputs of ``pipe_signoff_08`` and ``top_signoff_06``. The chip must therefore deliver ``test_mode`` within 250 ps of the edge.

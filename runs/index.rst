@@ -438,3 +438,13 @@ slack at the fast corner. Area is standard-cell area without macros or partition
      - not run
      - not run
      - not run
+   * - ``drc_seeds_04``
+     - adm_top
+     - fc1c49a
+     - DRC alone on the final GDS of ``top_signoff_06``, seeds 11, 12, 10, 14, 31 and 87, chosen from 16 screened draws
+     - not run
+     - not run
+     - not run
+     - not read
+     - 0 judged in every draw; 79 of the top's 80 memories inside a window with sign-off's draw, 69 at their pin edge; ingress bank 2 of ``u_pipe5`` never
+     - not read

@@ -48,6 +48,7 @@ test, and the commit that makes one names it (`a7a6ab1`, `5962199`, `fc1c49a`).
 | own checks | `RUN_SIGNOFF=0 checks/run_signoff` on `pipe_signoff_08` and `top_signoff_06` | `1114bb1` | all pass but the group clock spread, which could not time the gated clocks |
 | group clock spread | `make check-group-spread` on the same outputs | `498d589` | pass |
 | `test_mode` at 500 ps | `make check-test-mode-budget` on the same outputs | `3fb7afe` | FAIL, setup -215.6 ps at SS (listed) |
+| top DRC draws | `signoff run signoff/adm_top.toml --only drc --seed N` for seeds 11, 12, 10, 14, 31 and 87, then `make check-drc-windows-top` | `b9ffad0` | DRC pass in each; 79 of 80 memories inside a window (`runs/drc_seeds_04.rst`) |
 | bank rate | `make rate-bench`, 64 draws with two banks and with one | `45ab6ed` | pass against the stated least rates, 958 and 562 milli (`runs/rate_banks_02.rst`) |
 
 Commits after `1114bb1` change no RTL and no layout script. They mend the group clock spread check (`498d589`),
@@ -100,10 +101,10 @@ Open (each in `signoff/pending` where it is a row):
   `doc/design_review.rst`). In the low two-bank draws the tracker's 21 entries are full, and with 24 entries
   those draws read 998 and 999 in simulation; that RTL change and its layouts were not made
   (`runs/rate_banks_02.rst`). Sign-off's goal figure comes from the `workload` run, which reads 1000;
-- DRC window coverage at the top: the top was laid out again, and sign-off's draw on the new GDS put 54 of the 80
-  memories inside a window, 31 at their pin edge, with no judged marker. No further draw was run on this layout.
-  Each of the partition's ten memories lay inside a window in at least three of its eight copies, and the
-  partition's own draws have covered all ten. Stock M4.S.3 markers at the threshold memories' pin edges are not
+- DRC window coverage at the top: sign-off's draw and six further whole DRC runs on the top's GDS put 79 of the 80
+  memories inside a window, 69 at their pin edge, with no judged marker (`runs/drc_seeds_04.rst`). Ingress bank 2
+  of `u_pipe5` lay in no window of any draw or screen; its copies in the other partitions did, and the partition's
+  own draws have covered all ten of its memories. Stock M4.S.3 markers at the threshold memories' pin edges are not
   judged by sign-off;
 - `test_mode`'s budget at the pin: the specification gives it 500 ps, as `rst_n` and `scan_en` (40 % of the core
   period), and its paths, which must carry a fall to every stagger gate and every partition's scan enable within
@@ -140,7 +141,7 @@ Open (each in `signoff/pending` where it is a row):
 | coverage | 90 % of lines and branches | lines 100 % at both levels; branches 97.4 % partition, 97.6 % top | `pipe_signoff_08`, `top_signoff_06` |
 | mutants | 26 of 30 and 14 of 20 | partition 29 and 19; top 29 and 20 | `pipe_signoff_08`, `top_signoff_06` |
 | instances | 25,000 partition, 15,000 top (estimates) | 42,494 and 62,918 placed logic cells | own checks |
-| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further draws of the partition's GDS | `pipe_signoff_08`, `top_signoff_06`, `runs/drc_seeds_02.rst` |
+| DRC | no class beyond a stock block's | 0 judged markers at both levels, on 36 of the partition's 150 windows and 284 of the top's 1,419; 0 in six further draws of each level's GDS, which with sign-off's put 79 of the top's 80 memories inside a window | `pipe_signoff_08`, `top_signoff_06`, `runs/drc_seeds_02.rst`, `runs/drc_seeds_04.rst` |
 | sign-off | SIGNOFF PASS at both levels | PASS at both levels; the release bars passed on the layouts of release 1.0 | `pipe_signoff_08`, `top_signoff_06`, `pipe_release_02`, `top_release_01` |
 
 "Own checks" are the project's scripts on the outputs of `pipe_signoff_08` and `top_signoff_06`, run by
