@@ -81,8 +81,8 @@ ports                                                  kind                   de
 ``release_ready``                                      output                 625 ps                func, capture
 ``thru_in``                                            input                  650 ps                func, capture
 ``thru_out``                                           output                 600 ps                func, capture
-``rst_n``, ``scan_en``                                input                  500 ps                all
-``test_mode``                                         input                  250 ps (see below)    all
+``rst_n``, ``scan_en``                                 input                  500 ps                all
+``test_mode``                                          input                  250 ps (see below)    all
 ``scan_in``, ``scan_out`` at ``clk``                   input, output          500 ps                func, capture
 ``scan_in``, ``scan_out`` at ``shift_phk``             input, output          2.0 ns                shift
 =====================================================  =====================  ====================  ===============

@@ -127,6 +127,7 @@ of ``u_pipe6`` and ingress bank 2 of ``u_pipe7``. The check over all three runs 
 
 .. code-block:: text
 
-   DRC-WINDOWS FAIL: 71 of 80 memories under a window in 3 runs, 45 at their pin edge; never: ... Every draw of about 100 minutes reaches few of them, so the
-top's coverage stays open. The whole run ``top_signoff_04`` read the GDS of ``cfc21fc``, whose record dates differ,
+   DRC-WINDOWS FAIL: 71 of 80 memories under a window in 3 runs, 45 at their pin edge; never: ...
+
+Every draw of about 100 minutes reaches few of them, so the top's coverage stays open. The whole run ``top_signoff_04`` read the GDS of ``cfc21fc``, whose record dates differ,
 so the check does not count its draw here; ``top_release_01`` drew 53 of the 80 on the layout of release 1.0.
