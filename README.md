@@ -54,7 +54,7 @@ test, and the commit that makes one names it (`a7a6ab1`, `5962199`, `fc1c49a`).
 Commits after `1114bb1` change no RTL and no layout script. They mend the group clock spread check (`498d589`),
 add the check of `test_mode` at 500 ps (`3fb7afe`, which also rewords a comment of the top's constraints), make the
 testbench's `banks` run drive its stated traffic (`45ab6ed`), and add records and documents. CI (`.ci/run` with
-an empty HOME) passed on fresh clones of `1114bb1`, `cc4b628` and `b9ffad0`, 18 of 18 steps each.
+an empty HOME) passed on fresh clones of `1114bb1`, `cc4b628`, `b9ffad0` and `bf20c9c`, 18 of 18 steps each.
 
 Closed:
 
